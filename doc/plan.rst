@@ -1,0 +1,856 @@
+#########################
+dpd_adapter specification
+#########################
+
+.. sectnum::
+   :depth: 2
+   :suffix: .
+
+dpd_adapter is the direct-learning predistortion adapter of a 5G massive-MIMO
+radio unit. One adapter serves the unit's 16 transmit chains in turn. For one
+chain at a time it captures a block of reference and feedback samples, fits a
+memory-polynomial model of the power amplifier (PA), inverts the model sample by
+sample and fits the predistorter to the inverse. It then writes 16 complex
+coefficients and a status word into that chain's actuator. Every coefficient set
+comes from one captured block and equals the reference model's set bit for bit,
+and an adaptation takes exactly the number of cycles that the reference model
+counts.
+
+The main figures of the block are listed below.
+
+==============================  ===============================================
+technology                      ASAP7, sign-off at SS 0.63 V 100 C and at FF
+core clock clk_core             1.10592 GHz (904.224 ps)
+sample clock clk_sample         491.52 MHz (2034.505 ps), asynchronous
+lanes (parameter LANES)         4, accepted 4 to 6
+memories                        18 fakeram_256x64, used as nine 256 x 128 pairs
+adaptation at N 256, K 4, S 13  35,817 cycles (32.39 us), limit 36,000
+logic                           about 55,000 cells (estimate)
+==============================  ===============================================
+
+
+=========
+Algorithm
+=========
+
+Model
+=====
+
+The basis is the main branch of the memory polynomial in "Design and
+Implementation of a Neural Network Based Predistorter for Enhanced Mobile
+Broadband", section "Memory Polynomial Predistortion", with the odd orders
+p = 1, 3, 5, 7 and the memory taps m = 0 to 3 (P = 7 and M = 3 in that paper's
+notation). The conjugate branch and the constant term are left out. The 16 terms
+are ``phi_i(n) = psi_p(x(n - m))`` with ``psi_p(x) = x |x|^(p-1)`` and term index
+``i = 4 * order_index + m``, where ``order_index = (p - 1) / 2``. In the
+configuration fields of the interface, P counts the enabled orders (1 to 4, from
+p = 1 upwards) and M the enabled taps (1 to 4, from m = 0).
+
+Signals
+=======
+
+The reference r is the chain's actuator output, which is the PA input. The
+feedback y is the feedback receiver's output. The front end aligns y to r to a
+fraction of a sample and normalizes its gain, and the configured delay D trims
+whole samples. The reference must be the actuator output, because a fit against
+the actuator input would model the PA together with the set already applied, and
+the next set would converge to identity.
+
+Direct learning
+===============
+
+The adapter fits the PA in the forward direction (y from r) and then inverts the
+fitted model, instead of fitting a post-inverse to the PA output. As the same
+paper states in its section "Introduction", an indirect-learning fit converges to
+a biased solution because of the noise in the PA output. In the forward fit the
+feedback noise enters only the right-hand side of the normal equations, so it
+does not bias the model.
+
+Capture
+=======
+
+A capture is a packet of its own. A CAPTURE packet names a chain and arms the
+capture buffer, which stores the next N + D + 3 sample pairs. The block records
+its chain, N and D, and is complete once its last word has been written. An
+adaptation request is started only with a complete block, and its cycle count
+begins at its acceptance. The count therefore never depends on the sample stream
+or on the phase between the two clocks, and the same block can be adapted again.
+
+Steps
+=====
+
+An adaptation produces one set of 16 coefficients in seven steps.
+
+1. The basis pass computes psi_1, psi_3, psi_5 and psi_7 of every reference
+   sample of the block, three history samples included.
+2. The Gram pass sums ``G = Phi(r)^H Phi(r)`` (16 diagonal and 120 upper
+   entries) and ``c_y = Phi(r)^H y`` (16 entries), 152 complex 40-bit entries in
+   all.
+3. The model solve runs S Gauss-Seidel sweeps on ``G a = c_y`` from a = 0. The
+   vector a is the PA model in the forward direction.
+4. The model is normalized by 1/a(0), so the inversion loop has unit linear gain
+   and zero phase on every chain. The fit is rejected if ``|a(0)|`` does not
+   exceed ``|a(1)| + |a(2)| + |a(3)|`` (order 1, taps 0 to 3), because the inversion's
+   recursion would then amplify an error from one sample to the next.
+5. The inversion walks the block sample by sample. For sample n it starts from
+   t(n) = r(n) and runs K iterations of ``t(n) += mu (z(n) - yhat(n))``, where
+   yhat(n) is the normalized model over t(n) to t(n-3) and z(n) = s r(n). Earlier
+   samples are final, so each corrected sample feeds the memory taps of the
+   next. The final targets and model outputs are stored.
+6. The target pass sums ``c_t = Phi(r)^H t``, and the DPD solve runs S sweeps on
+   ``G w = c_t``, reusing G and its reciprocals.
+7. The coefficients w, scaled by s^-p and rounded to 18-bit I and Q, are written
+   to the chain's actuator, followed by the status word.
+
+The target is s r rather than r because, from the second adaptation on, r
+already carries the predistortion and its peaks ask for outputs that the PA
+cannot deliver. A scale s below 1.0 keeps the targets reachable. The fitted map
+takes r to the PA input t that yields the output s r. Written for that output, a
+term of order p scales by 1/s^p, so each coefficient of order p is multiplied by
+s^-p before it is sent, and the actuator keeps the scale of its input.
+
+Solve and sweeps
+================
+
+Gauss-Seidel converges slowly on this Gram matrix, whose condition number
+reaches 10^5 to 10^7, so the sweep count S is a configuration field (default 13).
+Each sweep added costs 544 cycles over the two solves. Section "Gauss-Seidel
+convergence of the solve" gives the distance from the exact solution and the
+linearization reached at S = 8, 13, 16 and 32. The default after a core reset
+is S = 13, the largest S that keeps the planned adaptation within 36,000 cycles
+at four lanes. At S = 8 one set in eight was worse than no predistortion.
+Another S is set by a SET_MODEL packet.
+
+
+========
+Numerics
+========
+
+The model and the RTL implement exactly the arithmetic of this section.
+
+Notation
+========
+
+The operators are defined as follows.
+
+* ``>>>`` is an arithmetic shift right (floor), ``>>`` a shift of an unsigned
+  value.
+* ``round_shift(v, k) = (v + 2^(k-1)) >>> k`` for k >= 1.
+* ``satW(v)`` clamps v to the symmetric range
+  ``[-(2^(W-1) - 1), 2^(W-1) - 1]``, so sat16 gives -32,767 to 32,767.
+* Complex products are exact integers:
+  ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)`` and
+  ``conj(u) v = (ur vr + ui vi) + j(ur vi - ui vr)``. The three-multiply form in
+  the lanes gives the same integers.
+* An operation applied "per part" acts on the real and the imaginary part
+  separately.
+
+Formats
+=======
+
+Every quantity has the width and format below. A value in Q4.13 is the integer
+X standing for X / 2^13, and one in Q1.15 the unsigned integer X standing for
+X / 2^15.
+
+=================================================  =====  ======================
+quantity                                           bits   format
+=================================================  =====  ======================
+samples r, y, t, z, psi, stored model output          16  two's complement
+squared magnitude m2                                  17  unsigned
+lane product                                          37  two's complement
+sums G, c_y, c_t (each part)                          40  two's complement
+normalized Gram entries Gn (each part)                18  two's complement
+normalized correlations cn (each part)                22  two's complement
+reciprocal rcp, rcpP                                  19  unsigned
+solve accumulator (each part)                         36  saturated
+coefficients a, b, w and output w' (each part)        18  Q4.13
+step mu, scale s                                      16  unsigned Q1.15
+inversion residual e (each part)                      18  saturated
+residual peak                                         16  unsigned
+=================================================  =====  ======================
+
+Capture
+=======
+
+Each of ref_i, ref_q, fb_i and fb_q is passed through sat16 on entry, so -32,768
+becomes -32,767.
+
+Basis
+=====
+
+For a sample x = (xi, xq) in sat16 range the generator computes the following.
+
+* ``m2 = (xi*xi + xq*xq) >> 15`` (unsigned, 0 to 65,534).
+* ``psi1 = x``.
+* ``psi3 = (sat16((xi * m2) >>> 15), sat16((xq * m2) >>> 15))``.
+* psi5 applies the same step to psi3, and psi7 to psi5, each with m2 of x.
+
+From x in cycle c, m2 is valid in c+3, psi3 in c+5, psi5 in c+7 and psi7 in c+9
+(two-stage multipliers).
+
+Terms and enables
+=================
+
+``phi_i(n) = psi_p(r(n - m))`` with ``i = 4 * order_index + m``. Term i is
+enabled when order_index < P and m < M. A disabled term is zero in the operand
+window, so its row and column of G are zero.
+
+Gram pass and product shift
+===========================
+
+Every product is shifted right by ``sh = max(0, ceil(log2 N) - 8)`` before it is
+summed: sh is 0 for N = 64 to 256, 1 for 257 to 512 and 2 for 513 to 1,021. For
+every entry with i <= j,
+
+::
+
+   G(i,j) = sum over n = 0..N-1 of  (re(conj(phi_i) phi_j) >>> sh)
+                                 + j (im(conj(phi_i) phi_j) >>> sh)
+
+in 40-bit two's complement. c_y(i) replaces phi_j by y(n), and c_t(i) by t(n).
+A part of one product is below 2^31 and N / 2^sh never exceeds 256, so no sum
+can reach 2^39.
+
+Normalization shift
+===================
+
+OR_diag is the bitwise OR of re(G(i,i)) over i = 0 to 15 (all are >= 0), e is
+the index of its leading one (e = -1 when OR_diag is 0) and
+``sG = max(0, e - 16)``. Then
+
+::
+
+   Gn(i,j) = (sat18(re(G(i,j)) >>> sG), sat18(im(G(i,j)) >>> sG))
+   cn(i)   = (sat22(re(c(i))   >>> sG), sat22(im(c(i))   >>> sG))
+
+for c_y and c_t alike, with the same sG. For j < i, Gn(i,j) = conj(Gn(j,i)). The
+saturation flag is set if any of these clamps changed a value.
+
+Diagonal floor and reciprocals
+==============================
+
+Row i is skipped when term i is disabled or ``re(Gn(i,i)) < 64``. The diag_floor
+flag is set when the row of an enabled term is skipped. For a kept row,
+``d = re(Gn(i,i))`` (64 to 131,071), ``q(i) = floor(log2 d)`` and
+``rcp(i) = floor(2^(q(i)+18) / d)``, so 2^17 < rcp(i) <= 2^18. A serial divider
+computes the 16 reciprocals during the Gram pass, once the diagonal entries are
+summed.
+
+Gauss-Seidel solve
+==================
+
+The solution starts at x(0..15) = 0 (complex, Q4.13). For sweep = 1 to S and row
+i = 0 to 15:
+
+* a skipped row gives x(i) = 0,
+* a kept row computes ``acc = (cn(i) << 13) - sum over j != i of Gn(i,j) x(j)``
+  (complex and exact, j < i using this sweep's values), clamps each part with
+  sat36 and sets ``x(i) = sat18(round_shift(acc * rcp(i), q(i) + 18))`` per
+  part.
+
+The model solve on c_y gives a. The DPD solve on c_t starts again from zero and
+gives w.
+
+Normalization by 1/a0 and fit check
+===================================
+
+Let a_m = x(m) of the model solve (order 1, tap m, zero for a disabled tap),
+``mag_lo(z) = max(|zr|, |zi|)`` and
+``mag_hi(z) = max(|zr|, |zi|) + (min(|zr|, |zi|) >> 1)``. The fit is rejected
+(fit_rejected) if row 0 was skipped or if
+``mag_lo(a_0) <= mag_hi(a_1) + mag_hi(a_2) + mag_hi(a_3)``.
+
+Otherwise ``Pw = ar0^2 + ai0^2`` (> 0), ``qP = floor(log2 Pw)`` and
+``rcpP = floor(2^(qP+18) / Pw)``. For every i, ``n(i) = a(i) conj(a(0))``
+(complex, exact) and
+
+::
+
+   b(i) = (sat18(round_shift(re(n(i)) * rcpP, qP + 5)),
+           sat18(round_shift(im(n(i)) * rcpP, qP + 5)))
+
+after which b(0) is set to (8192, 0). A clamp here sets the saturation flag,
+except for b(0).
+
+Inversion
+=========
+
+The target is ``z(n) = (round_shift(s * r_i(n), 15), round_shift(s * r_q(n), 15))``.
+History samples are t(n') = r(n') for n' < 0, and their basis words are those of
+the basis buffers. For n = 0 to N-1, t = r(n), and for it = 1 to K:
+
+* ``Sy = sum over the 16 terms of b(i) psi_p(t(n - m))`` (complex, exact), with
+  the current t for m = 0 and the final t(n-1), t(n-2), t(n-3) for m = 1 to 3.
+  In iteration 1, psi(t) = psi(r(n)) is read from the basis buffers.
+* ``yh = round_shift(Sy, 13)`` per part, without a clamp, and
+  ``e = sat18(z - yh)`` per part.
+* ``t = sat16(t + round_shift(mu * e, 15))`` per part. A clamp here sets the
+  saturation flag.
+
+After the K-th iteration t(n) is final. The target buffer takes t(n) and the
+model buffer takes sat16(yh) of the K-th iteration, computed before that
+iteration's update.
+
+The residual peak is the maximum over n of
+``max(|zr(n) - mr(n)|, |zi(n) - mi(n)|)``, where m(n) is the stored model
+output, and it is clamped to 65,535. The target pass computes it from the
+reference and model buffers.
+
+Target pass and output scaling
+==============================
+
+c_t follows the Gram rule with t(n) from the target buffer, cn uses the same sG,
+and the DPD solve skips the same rows and uses the same reciprocals. The scale
+factors are
+
+::
+
+   u  = floor(2^30 / s)
+   g1 = u
+   g2 = round_shift(u * u, 15)
+   g3 = round_shift(g2 * u, 15)
+   g5 = round_shift(g3 * g2, 15)
+   g7 = round_shift(g5 * g2, 15)
+
+where g2 serves only as a step. Output coefficient i of order p is
+``w'(i) = sat18(round_shift(w(i) * g_p, 15))`` per part, and zero for a
+disabled term. A clamp here sets the saturation flag.
+
+The set is valid unless no_block or fit_rejected is set. diag_floor and
+saturation are reported but do not by themselves make the set invalid.
+
+
+========
+Schedule
+========
+
+The sequencer runs phases of fixed length, so the cycle count depends only on N,
+K, S and LANES. adapt_cycles is the cycle of the status word's handshake counted
+from the ADAPT handshake, which is cycle 0, with coef_ready held high. The
+set-up phase begins in cycle 1 and the phases follow without gaps. The phases of
+an adaptation with a complete block are listed below, with their lengths at the
+planned values LANES = 4, N = 256, K = 4 and S = 13.
+
+===============================  ===================================  =========
+phase                            cycles                               planned
+===============================  ===================================  =========
+set-up                           16                                          16
+basis pass                       N + 16                                     272
+Gram pass                        ceil(152 / LANES) * (N + 4) + 8          9,888
+model solve                      S * 16 * 17 + 16                         3,552
+normalization and fit check      48                                          48
+inversion                        N * K * 17 + 16                         17,424
+target pass                      ceil(16 / LANES) * (N + 4) + 8           1,048
+DPD solve                        S * 16 * 17 + 16                         3,552
+output                           17                                          17
+total                                                                    35,817
+===============================  ===================================  =========
+
+The output phase begins in cycle start_out. Word w (0 to 15) is offered from
+cycle start_out + w on and, with coef_ready high, accepted in that cycle. The status word is accepted in
+cycle start_out + 16, the last cycle of the phase. Cycles with coef_ready low
+only add to the count.
+
+A rejected fit stops after the normalization phase and sends the status word
+alone, so adapt_cycles = 16 + (N + 16) + Gram pass + model solve + 48 + 1, which
+is 13,777 at the planned values. A request without a complete block gives
+adapt_cycles = 17.
+
+Gram group g (0 to ceil(152 / LANES) - 1) holds entries LANES * g to
+LANES * g + LANES - 1 below 152, and lane k takes entry LANES * g + k. The
+diagonal entries come first, so they are all summed after ceil(16 / LANES)
+groups. Target-pass group g holds entries 152 + LANES * g + k.
+
+The lane count changes only the two passes. The totals at N = 256, K = 4 and
+S = 13 for each lane count are listed below. LANES = 3 misses the 36,000-cycle limit and is
+not accepted.
+
+=====  ======
+LANES  cycles
+=====  ======
+3      39,717
+4      35,817
+5      33,997
+6      32,437
+=====  ======
+
+The testbench prints the measured count as ``FIGURE adapt_cycles`` and the
+model's count for the same adaptation as ``FIGURE model_cycles``. They must be
+equal, and the count at the planned values may not exceed 36,000.
+
+
+=====
+Units
+=====
+
+The design is one flat level with top module dpd_adapter. Eighteen macros and
+about 55,000 cells can be routed flat in one run, and a hardened partition would
+add a second insertion delay under the clock's limit. Macros sit behind
+dpd_sram_pair, clock gates behind dpd_clock_gate (the ICGx1_ASAP7_75t_R cell)
+and synchronizers behind dpd_sync (two flops, parameter WIDTH). dpd_mult is a
+signed multiplier registered twice. The flow finds objects by the instance names below.
+
+The units and their first cell estimates are listed below. The last column is
+filled with the counts of the first synthesis, which replace the estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 34 8 8
+
+   * - unit
+     - instance
+     - module
+     - contents
+     - estimate
+     - first synthesis
+   * - reset
+     - u_reset
+     - dpd_reset
+     - reset synchronizers of both domains
+     - not estimated
+     - pending
+   * - capture buffer
+     - u_capture
+     - dpd_capture
+     - asynchronous FIFO (8 x 64 bits, Gray pointers), flush handshake, word
+       packing, reference and feedback writes
+     - 3,000
+     - pending
+   * - sequencer
+     - u_sequencer
+     - dpd_sequencer
+     - command decoder, staging and working configuration, phase control,
+       output formatter and status
+     - 3,000
+     - pending
+   * - operand window
+     - u_window
+     - dpd_window
+     - 16 terms, y and t, history
+     - with the lanes
+     - pending
+   * - basis generator
+     - u_basis
+     - dpd_basis
+     - m2, psi3, psi5, psi7 with two-stage multipliers, shared by the basis
+       pass and the inversion
+     - 13,000
+     - pending
+   * - lane array
+     - g_lane[k].u_lane
+     - dpd_lane x LANES
+     - complex multiply-accumulate in the three-multiply form, 40-bit
+       accumulator
+     - 7,000 a lane
+     - pending
+   * - residual and update
+     - u_update
+     - dpd_update
+     - normalization shifter, divider, reciprocal multiply, residual and
+       update, scale factors
+     - 6,000
+     - pending
+   * - memory interfaces
+     - u_mem_ref ... u_mem_gram
+     - dpd_sram_pair x 9
+     - input registers, read registers
+     - 2,400
+     - pending
+   * - total at LANES = 4
+     -
+     -
+     -
+     - 55,400
+     - pending
+
+LANES is 4 unless synthesis shows that 5 or 6 lands nearer the planned 50,000
+cells. If LANES = 4 is above that size, the planned size is corrected here and no
+function is cut.
+
+
+========
+Memories
+========
+
+The nine logical 256 x 128 buffers of the original banking are eighteen
+fakeram_256x64 macros on the same address map. Each dpd_sram_pair holds u_lo
+(bits 63:0) and u_hi (bits 127:64), which share address, enable and write
+strobe. Both halves are read in the same cycle and the 128-bit word is
+registered at once, so each buffer keeps the bandwidth (one word a cycle) and
+the read latency of the withdrawn 256 x 128, and the schedule is unchanged. The
+kit set-up script removes the withdrawn fakeram_256x128 views, so an instance of
+that shape fails synthesis.
+
+A request in cycle c (ce, we, addr, wdata) is registered at the end of c, and
+the macros act at the end of c+1. Read data is valid in the read register from
+cycle c+3 (read latency 3) and holds until the next read lands. A write
+requested in cycle c is in the array from cycle c+2. The macro has no bit mask
+and every write is a full word assembled in registers.
+
+Each sample buffer holds 1,024 complex samples as 256 words of four. Sample k is
+word k >> 2, bits ``32*(k&3)+31 : 32*(k&3)``, with Q in the upper and I in the
+lower 16 bits. A captured block occupies indices 0 to N+D+2 of ref and fb, and
+unused lanes of its last word are written zero, so N + D + 3 may not exceed
+1,024. Indices map to the algorithm's samples as r(n) = ref[n+3] for n = -3 to
+N-1 and y(n) = fb[n+3+D] for n = 0 to N-1.
+
+The buffers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 20 22
+
+   * - instance
+     - contents
+     - written by
+     - read by
+   * - u_mem_ref
+     - reference r, indices 0 to N+D+2
+     - capture
+     - basis pass, inversion, target pass
+   * - u_mem_fb
+     - feedback y, indices 0 to N+D+2
+     - capture
+     - Gram pass
+   * - u_mem_tgt
+     - tgt[n+3] = final t(n)
+     - inversion
+     - target pass
+   * - u_mem_bas1, u_mem_bas3, u_mem_bas5, u_mem_bas7
+     - psi_p of ref[k] for k = 0 to N+2, all four orders whatever P is
+     - basis pass
+     - Gram pass, target pass, inversion
+   * - u_mem_mdl
+     - mdl[n+3] = sat16 of yh(n) from the last iteration
+     - inversion
+     - target pass (residual peak)
+   * - u_mem_gram
+     - entry e (0 to 167) in word e, im in bits 79:40, re in bits 39:0,
+       upper bits zero
+     - lanes
+     - normalization, solves
+
+Gram entries are ordered as follows: e = 0 to 15 hold G(i,i); e = 16 to 135 hold
+G(i,j) for i < j, row by row (i = 0 with j = 1 to 15, then i = 1 with j = 2 to
+15, and so on); e = 136 to 151 hold c_y(i); and e = 152 to 167 hold c_t(i). The
+vectors a, b and w are held in registers, because a solve reads one Gram entry
+and one coefficient every cycle.
+
+
+===============================
+Clocks, resets and crossings
+===============================
+
+clk_sample clocks only the write side of the capture FIFO, its synchronizers,
+the sample-domain reset and cap_ready. Everything else, the 18 macros included,
+is on clk_core. The two clocks are asynchronous.
+
+Every flop has a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one. Each reset is synchronized in its own domain for assertion and
+for release. In dpd_reset, rst_X_n passes a two-flop synchronizer, a register
+that gives port_reset_X, and one more register that gives logic_reset_X. The
+handshake outputs are ANDs of flop outputs,
+
+::
+
+   cmd_ready  = cmd_ready_q  & ~port_reset_core
+   coef_valid = coef_valid_q & ~port_reset_core
+   cap_ready  = cap_ready_q  & ~port_reset_sample & ~flush_sample
+
+so the ports close on a clock edge one cycle before the logic enters reset, and
+the logic leaves reset one cycle before a port can open again. The core reset is
+also synchronized into the sample domain and the sample reset into the core
+domain, both for the FIFO flush. scan_mode = 1 holds port_reset_X and
+logic_reset_X at 0. The reset flops stay out of the scan chains.
+
+After a reset of either domain, each FIFO half stays flushed until it has seen
+the other half's flushed state through a synchronizer, so the two flush
+intervals overlap and both pointers are zero together. The behaviour seen at the
+ports is given in "dpd_adapter interface", section "Resets".
+
+The signals that cross between the domains are listed below. Nothing else
+crosses. Arming is done in the core domain, which counts the pairs it pops, so
+the sample side never needs N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - crossing
+     - scheme
+   * - rst_core_n, rst_sample_n, each into both domains
+     - reset synchronizer (two flops)
+   * - FIFO write pointer to core, read pointer to sample
+     - Gray code, two-flop synchronizer
+   * - FIFO data to core
+     - qualified by the synchronized write pointer
+   * - flushed state of each FIFO half to the other
+     - two-flop synchronizer
+
+
+==========
+Test modes
+==========
+
+The block has two modes, listed below.
+
+=====  =======  =========  ============================================
+mode   scan_en  scan_mode  clocks
+=====  =======  =========  ============================================
+func   0        0          clk_core 904.224 ps, clk_sample 2034.505 ps
+shift  1        1          both 10 ns from the tester
+=====  =======  =========  ============================================
+
+The design is fully scanned. Each chain stays inside one clock domain and holds
+at most 400 flops. Chain 0 is on clk_sample and chains 1 to 19 on clk_core, so
+scan_in and scan_out are 20 bits wide. The RTL ties scan_out to 0 and the flow
+stitches the chains. The ASAP7 scan flop (SDFH) has only a QN output, so the
+chains invert.
+
+The clock gates are ICGx1 cells behind dpd_clock_gate, with SE on scan_en, so
+every gated clock runs during shift. The gated groups are the lanes, the basis
+generator, the operand window and the input registers of each memory pair.
+
+
+=========
+Floorplan
+=========
+
+The floorplan is derived from the cell estimate of section "Units". The first
+synthesis sizes it again and sets the die, so the figures below follow the
+estimate and will change with it.
+
+Sizes
+=====
+
+Utilization counts cells and macros over the core, the outline is a 3:2
+rectangle, and the core is a whole number of row pairs high. The main sizes at
+the estimate are listed below.
+
+==============================================  ===============================
+item                                            value
+==============================================  ===============================
+macro area, 18 x 16.72 x 42.0 um                12,640 um2
+standard-cell area (estimate)                   7,000 um2
+core at 52% utilization, 3:2                    238.1 x 158.8 um
+pair, 16.72 + 12.0 + 16.72 um                   45.44 x 42.0 um
+least core width, 4 x 45.44 + 20 + 2 x 24.72    251.2 um
+core at the estimate, 622 rows                  251.9 x 167.9 um (46.4%)
+band between the macro rows, 167.9 - 2 x 42.0   83.9 um
+die margins, 60 sites and 8 rows                3.24 um and 2.16 um
+die at the estimate                             258.4 x 172.3 um
+==============================================  ===============================
+
+The macro rows and the gram column need a core at least 251.2 um wide: four
+pairs, the 20 um pin gap, and on each side of the centred rows one macro width
+and 8 um of spacing for the gram column. At the estimate this width binds, so
+the core is raised by row pairs until it is wide enough and the utilization
+falls to 46.4%. The 52% start holds from about 9,240 um2 of cells on.
+
+Macro rows
+==========
+
+The macros stand upright in two rows, flush with the north and south core
+edges, so no row of cells is cut short against a macro. Each pair is placed as
+a facing pair: u_lo mirrored so that its pins face east, a 12 um channel, and
+u_hi unmirrored with its pins facing west. The pair's buses meet in the channel,
+and its read register sits at the channel mouth on the band side. Pairs abut on
+their pin-less edges. The macros of the south row are also flipped top to
+bottom, so that their read-data pins face the band as in the north row.
+
+Both rows are centred on the core's vertical centre line. The north row holds
+ref and bas1 west of a 20 um pin gap and bas3 and tgt east of it, and the gap
+carries the cmd pins, clk_core and rst_core_n. The south row holds fb, bas5,
+bas7 and mdl from the same west end. The gram pair stands as a column at the
+east edge of the core, 8 um from the row ends, u_hi above and u_lo below the
+band's centre line. Both face west, so their read-data pins meet at the band's
+centre beside the update unit.
+
+Every macro has a 2 um halo, and the rows under the macros and their halos are
+cut.
+
+Channels
+========
+
+A fakeram_256x64 has 139 signal pins on one 42 um edge in M4 (64 read, 64
+write, 8 address, enable, write strobe and clock), about 0.29 um apart, and it
+blocks M1 to M4. A pair's channel therefore carries 278 pin nets. The 12 um
+channel is sized for two loads.
+
+* Cells: the pair's 138 input flops and 128 read flops (SDFHx1, 97 um2) and
+  about five hold buffers for each of the 148 macro inputs (43 um2) fill 42% of
+  the 336 um2 of rows left between the halos.
+* Wires: the channel has about 770 vertical tracks on M3, M5 and M7. The 266
+  nets that leave the mouth for the band (read data, write data and controls)
+  use about a third of them, which leaves the rest for the clock and the power
+  vias.
+
+Band
+====
+
+The band holds the logic from west to east: the capture FIFO next to the west
+pins, the operand window, the basis generator and the lanes in the middle, and
+the update unit and the output formatter east of the lanes, beside the gram
+column. The clock root is at the band centre, and clk_core reaches it from its
+north pin through the gap.
+
+Pins
+====
+
+The ports are grouped by interface, one edge each. Pins on the west and east
+edges are on M6, those on the north and south edges on M5, at least two tracks
+apart. The edges and the room each interface has at the
+estimate are listed below.
+
+=====  ============================================  ====  ===================
+edge   ports                                         pins  room
+=====  ============================================  ====  ===================
+west   clk_sample, rst_sample_n, cap_*                 68  band, 79.9 um
+north  clk_core, rst_core_n                             2  centre, 2 um
+north  cmd_*                                           34  gap, 16.0 um
+east   coef_*                                          66  band, 79.9 um
+south  scan_en, scan_mode, scan_in, scan_out           42  4.4 um
+=====  ============================================  ====  ===================
+
+The band's pins lie between the halos of the macro rows. The east pins cross the
+gram column on M6, above its M1 to M4 blockage. The scan pins lie between the
+south row's east end and the gram column, which at the estimate holds 42 pins at
+two M5 tracks (4.0 um) with little to spare.
+
+Layers and grid
+===============
+
+Signals route on M2 to M7. The power grid is straps on M8 and M9, with via
+stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The
+block's power pins are the M9 straps.
+
+
+==============
+Timing budgets
+==============
+
+Sign-off is at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold also at
+the fast corner. Setup uncertainty is 27 ps on clk_core and 60 ps on clk_sample,
+and hold uncertainty 8 ps.
+
+Port budgets
+============
+
+Port delays count from the mean clock arrival at the registers. Each
+interface's returning ready takes the interface's own figure. The budgets are
+listed below, with the time left inside the block after the outside delay and
+the setup uncertainty.
+
+==================================  ==========  =========  =======  ==========
+ports                               clock       period ps  outside  inside ps
+==================================  ==========  =========  =======  ==========
+cap_valid, cap_data in              clk_sample  2,034.505      815     1,159.5
+cap_ready out                       clk_sample  2,034.505      815     1,159.5
+cmd_valid, cmd_data in              clk_core      904.224      450       427.2
+cmd_ready out                       clk_core      904.224      450       427.2
+coef_valid, coef_data out           clk_core      904.224      405       472.2
+coef_ready in                       clk_core      904.224      405       472.2
+scan, cap, cmd, coef in shift mode  both         10,000      3,000     6,940.0
+==================================  ==========  =========  =======  ==========
+
+The minimum delay of every port is 0 ps.
+
+SRAM read path
+==============
+
+Each read of a pair must reach its read register in one cycle. The macro has
+only a typical view, so its clock-to-output of 218 ps takes a 10% derate, and
+the figures below are estimates until the routed design is timed.
+
+======================================================  ======
+item                                                    ps
+======================================================  ======
+setup uncertainty                                           27
+skew between the macro clock pin and the read register      30
+macro clock-to-output, 218 ps + 10%                        240
+wire, macro pin to read register at the channel mouth       60
+load select at the read register                            35
+setup of the scan flop                                      40
+total                                                      432
+slack                                                      472
+======================================================  ======
+
+The macro's view asks 50 ps of setup and 50 ps of hold on every input. The input
+registers sit in the channel, and the hold buffers of section "Channels" cover
+the hold at the fast corner.
+
+Accumulate
+==========
+
+Each lane's 40-bit accumulate closes in one cycle. The budget is listed below.
+
+======================================================  ======
+item                                                    ps
+======================================================  ======
+setup uncertainty                                           27
+skew                                                        30
+clock-to-output of the product register                     60
+shift by sh and sign select                                 80
+load select                                                 35
+setup of the scan flop                                      40
+left for the 40-bit add and its wires                      632
+======================================================  ======
+
+Inversion recurrence
+====================
+
+Each corrected sample feeds the next sample's memory taps, so the inversion is a
+recurrence that pipelining cannot shorten. One iteration takes R = 17 cycles
+(the specification's limit is 18), with every stage in one cycle. The stages
+of an iteration are listed below, counted from the cycle in which t enters the
+basis generator.
+
+=====  =====================================================================
+cycle  result
+=====  =====================================================================
+0      t of this iteration enters the basis generator
+3      m2 of t
+5      psi3
+7      psi5
+9      psi7
+13     last m = 0 product summed, Sy complete
+14     residual e = sat18(z - yh)
+16     mu e
+17     updated t, which is cycle 0 of the next iteration
+=====  =====================================================================
+
+The m = 1 to 3 products use final samples and are summed earlier. Iteration 1
+takes psi(r(n)) from the basis pairs, because t(n) starts at r(n), which frees
+the basis generator in its cycle 0 for the final t(n-1). Its psi words arrive on
+the same path as the m = 0 words of later iterations and are kept for the m = 1
+to 3 products of the following iterations and samples.
+
+Clock tree
+==========
+
+The clk_core tree is rooted at the band centre. The macros' clock pins join the
+register tree instead of a separate macro tree. Insertion, measured as the mean
+arrival at the registers at the slow corner, is between 320 ps and 350 ps. The
+upper bound is the specification's, and the lower bound keeps the coefficient
+writes clear of hold at the actuators ("dpd_adapter interface", section "Clock
+insertion and coefficient writes"). The flops and the clock tree use LVT cells,
+and SLVT cells may not exceed 28% of all cells.
+
+
+=====================
+Power and IR drop
+=====================
+
+The IR-drop figure of the specification, 3% of the supply on each rail (VDD and
+VSS), is this block's share of the chip's drop budget. It covers the drop from
+the block's M9 power pins to every cell and macro pin. The chip's package, bumps
+and top-level grid take their own share on top of it, because the drops of the
+levels add. The static analysis runs at the typical corner, where 3% of 0.70 V
+is 21 mV.
+
+Each active fakeram_256x64 is taken at 1.5 mW. The drop analysis counts all 18
+macros as active, 27 mW or about 39 mA, although at most eight pairs are active
+at once (in the target pass). The logic's power is taken from the workload
+run of the testbench on the final netlist.
+
+.. include:: convergence.rst
