@@ -1,0 +1,5 @@
+include = "signoff/dpd_adapter.limits.toml"
+design  = "design.json"
+
+[[macro]]
+name = "fakeram_256x64"

@@ -1,0 +1,1665 @@
+// ---------------------------------------------------------------
+// dpd_adapter_tb.sv  self-checking testbench of the adapter
+// ---------------------------------------------------------------
+
+`timescale 1ns/1fs
+
+module dpd_adapter_tb;
+
+  // ---------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------
+
+  localparam int          LANES          = 4;
+  localparam int          HISTORY        = 3;
+  localparam int          VECTOR_WORDS   = 1 << 16;
+  localparam int          MAX_ADAPT      = 64;
+  localparam logic [63:0] UNUSED_WORD    = 64'hdead_0bad_f00d_c0de;
+  localparam real         SAMPLE_PERIOD  = 2.034505;
+  localparam real         EDGE_MARGIN    = 0.025;
+
+  // A port may still complete a transfer at the first three own edges after
+  // its reset asserts, and must be closed from the fourth edge until the
+  // fifth edge after the release. A word waiting at the port must be taken
+  // by the eighth edge after the release.
+  localparam int          CLOSE_EDGE     = 4;
+  localparam int          REOPEN_EDGE    = 5;
+  localparam int          OPEN_EDGES     = 8;
+  localparam int          CAP_WAIT_LIMIT = 64;
+  localparam longint      WAIT_LIMIT     = 200000;
+
+  localparam logic [3:0]  OP_SET_MODEL   = 4'h1;
+  localparam logic [3:0]  OP_SET_STEP    = 4'h2;
+  localparam logic [3:0]  OP_SET_BLOCK   = 4'h3;
+  localparam logic [3:0]  OP_SET_SCALE   = 4'h4;
+  localparam logic [3:0]  OP_CAPTURE     = 4'h8;
+  localparam logic [3:0]  OP_ADAPT       = 4'h9;
+  localparam logic [31:0] ADAPT_WORD     = 32'h9000_0000;
+
+  localparam int          FULL           = 0;
+  localparam int          REJECTED       = 1;
+  localparam int          NO_BLOCK       = 2;
+
+  localparam int          EXPECT_FILE    = 0;
+  localparam int          EXPECT_NONE    = 1;
+
+  typedef struct packed {
+    logic [2:0]  orders;
+    logic [2:0]  taps;
+    logic [3:0]  iterations;
+    logic [5:0]  sweeps;
+    logic [15:0] step;
+    logic [9:0]  length;
+    logic [9:0]  delay;
+    logic [15:0] scale;
+  } staging_t;
+
+  // ---------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------
+
+  logic        clk_core     = 1'b0;
+  logic        clk_sample   = 1'b0;
+  logic        rst_core_n   = 1'b0;
+  logic        rst_sample_n = 1'b0;
+  logic        cap_valid    = 1'b0;
+  wire         cap_ready;
+  logic [63:0] cap_data     = '0;
+  logic        cmd_valid    = 1'b0;
+  wire         cmd_ready;
+  logic [31:0] cmd_data     = '0;
+  wire         coef_valid;
+  logic        coef_ready   = 1'b0;
+  wire  [63:0] coef_data;
+  logic        scan_en      = 1'b0;
+  logic        scan_mode    = 1'b0;
+  logic [19:0] scan_in      = '0;
+  wire  [19:0] scan_out;
+
+  dpd_adapter dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_sample   (clk_sample),
+    .rst_sample_n (rst_sample_n),
+    .cap_valid    (cap_valid),
+    .cap_ready    (cap_ready),
+    .cap_data     (cap_data),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .coef_valid   (coef_valid),
+    .coef_ready   (coef_ready),
+    .coef_data    (coef_data),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // Failure and random numbers
+  // ---------------------------------------------------------------
+
+  bit finished = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+      $finish;
+    end
+  endfunction
+
+  // own xorshift, so that runs repeat whatever the simulator seeds
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------
+
+  real core_period   = 0.904224;
+  real sample_period = SAMPLE_PERIOD;
+
+  initial begin : core_clock
+    longint period_fs;
+    real    high;
+    real    low;
+    void'($value$plusargs("period_ns=%f", core_period));
+    period_fs = longint'(core_period * 1.0e6 + 0.5);
+    high = real'(period_fs / 2) / 1.0e6;
+    low  = real'(period_fs - period_fs / 2) / 1.0e6;
+    forever begin
+      #(low);
+      clk_core = 1'b1;
+      #(high);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin : sample_clock
+    longint period_fs;
+    real    high;
+    real    low;
+    period_fs = longint'(sample_period * 1.0e6 + 0.5);
+    high = real'(period_fs / 2) / 1.0e6;
+    low  = real'(period_fs - period_fs / 2) / 1.0e6;
+    #(0.3137);
+    forever begin
+      #(low);
+      clk_sample = 1'b1;
+      #(high);
+      clk_sample = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Vector file
+  // ---------------------------------------------------------------
+
+  logic [63:0] vectors [VECTOR_WORDS];
+
+  int          adapt_total = 0;
+  int          command_first  [MAX_ADAPT];
+  int          command_count  [MAX_ADAPT];
+  int          sample_first   [MAX_ADAPT];
+  int          sample_count   [MAX_ADAPT];
+  int          output_first   [MAX_ADAPT];
+  int          output_count   [MAX_ADAPT];
+  longint      model_cycles   [MAX_ADAPT];
+  int          outcome        [MAX_ADAPT];
+  staging_t    staging_before [MAX_ADAPT];
+  staging_t    working        [MAX_ADAPT];
+  logic [3:0]  block_chain    [MAX_ADAPT];
+  int          block_source   [MAX_ADAPT];
+  bit          commands_valid [MAX_ADAPT];
+  bit          plan_values    [MAX_ADAPT];
+  longint      measured       [MAX_ADAPT];
+
+  function automatic staging_t defaults();
+    staging_t staging;
+    staging.orders     = 3'd4;
+    staging.taps       = 3'd4;
+    staging.iterations = 4'd4;
+    staging.sweeps     = 6'd13;
+    staging.step       = 16'h8000;
+    staging.length     = 10'd256;
+    staging.delay      = 10'd0;
+    staging.scale      = 16'h8000;
+    return staging;
+  endfunction
+
+  // configuration decoder, 0 for a rejected word
+  function automatic bit decode(input logic [31:0] word, inout staging_t staging);
+    staging_t next;
+    int       length;
+    int       delay;
+    next = staging;
+    case (word[31:28])
+      OP_SET_MODEL: begin
+        if (word[7:4] == 4'd0 || word[13:8] == 6'd0)
+          return 1'b0;
+        next.orders     = {1'b0, word[1:0]} + 3'd1;
+        next.taps       = {1'b0, word[3:2]} + 3'd1;
+        next.iterations = word[7:4];
+        next.sweeps     = word[13:8];
+      end
+      OP_SET_STEP: begin
+        if (word[15:0] == 16'd0 || word[15:0] > 16'h8000)
+          return 1'b0;
+        next.step = word[15:0];
+      end
+      OP_SET_BLOCK: begin
+        length = int'(word[9:0]);
+        delay  = int'(word[19:10]);
+        if (length < 64 || length + delay + HISTORY > 1024)
+          return 1'b0;
+        next.length = word[9:0];
+        next.delay  = word[19:10];
+      end
+      OP_SET_SCALE: begin
+        if (word[15:0] < 16'h4000 || word[15:0] > 16'h8000)
+          return 1'b0;
+        next.scale = word[15:0];
+      end
+      default:
+        return 1'b0;
+    endcase
+    staging = next;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] set_model_word(input staging_t staging);
+    logic [1:0] orders_field;
+    logic [1:0] taps_field;
+    orders_field = 2'(staging.orders - 3'd1);
+    taps_field   = 2'(staging.taps - 3'd1);
+    return {OP_SET_MODEL, 14'd0, staging.sweeps, staging.iterations, taps_field, orders_field};
+  endfunction
+
+  function automatic logic [31:0] set_step_word(input logic [15:0] step);
+    return {OP_SET_STEP, 12'd0, step};
+  endfunction
+
+  function automatic logic [31:0] set_block_word(input logic [9:0] length, input logic [9:0] delay);
+    return {OP_SET_BLOCK, 8'd0, delay, length};
+  endfunction
+
+  function automatic logic [31:0] set_scale_word(input logic [15:0] scale);
+    return {OP_SET_SCALE, 12'd0, scale};
+  endfunction
+
+  function automatic logic [31:0] capture_word(input logic [3:0] chain);
+    return {OP_CAPTURE, 24'd0, chain};
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------
+
+  function automatic longint phase_length(input int phase, input int length, input int iterations,
+                                          input int sweeps);
+    case (phase)
+      0:       return 16;
+      1:       return length + 16;
+      2:       return longint'((152 + LANES - 1) / LANES) * (length + 4) + 8;
+      3:       return sweeps * 16 * 17 + 16;
+      4:       return 48;
+      5:       return longint'(length) * iterations * 17 + 16;
+      6:       return longint'((16 + LANES - 1) / LANES) * (length + 4) + 8;
+      7:       return sweeps * 16 * 17 + 16;
+      default: return 17;
+    endcase
+  endfunction
+
+  // first cycle of a phase, counted from the ADAPT handshake as cycle 0
+  function automatic longint phase_first(input int phase, input int length, input int iterations,
+                                         input int sweeps);
+    longint first;
+    first = 1;
+    for (int index = 0; index < phase; index++)
+      first += phase_length(index, length, iterations, sweeps);
+    return first;
+  endfunction
+
+  function automatic longint schedule_cycles(input int kind, input int length, input int iterations,
+                                             input int sweeps);
+    case (kind)
+      FULL:     return phase_first(8, length, iterations, sweeps) + 16;
+      REJECTED: return phase_first(5, length, iterations, sweeps);
+      default:  return 17;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Vector loading and cross-check against the command rules
+  // ---------------------------------------------------------------
+
+  task automatic load_vectors(input string case_name);
+    string      path;
+    int         handle;
+    int         position;
+    staging_t   staging;
+    bit         error_flag;
+    bit         record_valid;
+    logic [3:0] record_chain;
+    int         record_length;
+    int         record_delay;
+    bit         complete;
+    int         source;
+    logic [63:0] header;
+    logic [63:0] status;
+    logic [31:0] word;
+    logic [3:0]  chain;
+
+    path = $sformatf("tests/cases/%s.hex", case_name);
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("vector file %s not found", path));
+    $fclose(handle);
+    foreach (vectors[index])
+      vectors[index] = UNUSED_WORD;
+    $readmemh(path, vectors);
+
+    adapt_total = int'(vectors[0]);
+    if (adapt_total < 1 || adapt_total > MAX_ADAPT)
+      fail($sformatf("vectors: %0d adaptations in %s", adapt_total, path));
+
+    staging       = defaults();
+    error_flag    = 1'b0;
+    record_valid  = 1'b0;
+    record_chain  = 4'd0;
+    record_length = 0;
+    record_delay  = 0;
+    complete      = 1'b0;
+    source        = -1;
+    position      = 1;
+
+    for (int adaptation = 0; adaptation < adapt_total; adaptation++) begin
+      header = vectors[position];
+      if (header[15:0] != 16'(LANES))
+        fail($sformatf("vectors: adaptation %0d counted for %0d lanes", adaptation, header[15:0]));
+      command_count[adaptation]  = int'(header[63:48]);
+      sample_count[adaptation]   = int'(header[47:32]);
+      output_count[adaptation]   = int'(header[31:16]);
+      model_cycles[adaptation]   = longint'(vectors[position + 1]);
+      command_first[adaptation]  = position + 2;
+      sample_first[adaptation]   = command_first[adaptation] + command_count[adaptation];
+      output_first[adaptation]   = sample_first[adaptation] + sample_count[adaptation];
+      position                   = output_first[adaptation] + output_count[adaptation];
+      staging_before[adaptation] = staging;
+      commands_valid[adaptation] = 1'b1;
+      if (position >= VECTOR_WORDS || output_count[adaptation] < 1)
+        fail($sformatf("vectors: adaptation %0d runs past the file", adaptation));
+
+      // commands in model order
+      for (int index = 0; index < command_count[adaptation]; index++) begin
+        word = vectors[command_first[adaptation] + index][31:0];
+        if (word[31:28] == OP_CAPTURE) begin
+          if (index != command_count[adaptation] - 1)
+            fail($sformatf("vectors: adaptation %0d has words after its CAPTURE", adaptation));
+          record_valid  = 1'b1;
+          record_chain  = word[3:0];
+          record_length = int'(staging.length);
+          record_delay  = int'(staging.delay);
+          if (sample_count[adaptation] != record_length + record_delay + HISTORY)
+            fail($sformatf("vectors: adaptation %0d has %0d samples for a block of %0d", adaptation,
+                           sample_count[adaptation], record_length + record_delay + HISTORY));
+          complete = 1'b1;
+          source   = adaptation;
+        end
+        else if (word[31:28] == OP_ADAPT)
+          fail($sformatf("vectors: adaptation %0d lists an ADAPT word", adaptation));
+        else if (!decode(word, staging)) begin
+          error_flag = 1'b1;
+          commands_valid[adaptation] = 1'b0;
+        end
+      end
+      if (sample_count[adaptation] != 0 && source != adaptation)
+        fail($sformatf("vectors: adaptation %0d has samples but no CAPTURE", adaptation));
+
+      // expected outcome against the schedule and the flags
+      status = vectors[output_first[adaptation] + output_count[adaptation] - 1];
+      chain  = record_valid ? record_chain : 4'd0;
+      if (status[63:60] != chain || status[59] != 1'b1 || status[58:36] != '0 || status[15:6] != '0)
+        fail($sformatf("vectors: adaptation %0d status word %016x is malformed", adaptation, status));
+      if (status[5] != error_flag)
+        fail($sformatf("vectors: adaptation %0d config_error %0d, the command rules give %0d",
+                       adaptation, status[5], error_flag));
+      if (status[1] != !complete)
+        fail($sformatf("vectors: adaptation %0d no_block %0d with block complete %0d", adaptation,
+                       status[1], complete));
+      error_flag = 1'b0;
+      if (!complete)
+        outcome[adaptation] = NO_BLOCK;
+      else if (status[3])
+        outcome[adaptation] = REJECTED;
+      else
+        outcome[adaptation] = FULL;
+      if (status[0] != (outcome[adaptation] == FULL))
+        fail($sformatf("vectors: adaptation %0d valid flag %0d", adaptation, status[0]));
+      if (output_count[adaptation] != (outcome[adaptation] == FULL ? 17 : 1))
+        fail($sformatf("vectors: adaptation %0d has %0d output words", adaptation, output_count[adaptation]));
+      for (int index = 0; index < output_count[adaptation] - 1; index++) begin
+        header = vectors[output_first[adaptation] + index];
+        if (header[63:60] != chain || header[59] != 1'b0 || header[58:55] != 4'(index) || header[54:36] != '0)
+          fail($sformatf("vectors: adaptation %0d coefficient word %0d is malformed", adaptation, index));
+      end
+      working[adaptation]        = staging;
+      working[adaptation].length = 10'(record_length);
+      working[adaptation].delay  = 10'(record_delay);
+      block_chain[adaptation]    = chain;
+      block_source[adaptation]   = complete ? source : -1;
+      if (model_cycles[adaptation] != schedule_cycles(outcome[adaptation], record_length,
+                                                       int'(staging.iterations), int'(staging.sweeps)))
+        fail($sformatf("vectors: adaptation %0d counts %0d cycles, the schedule gives %0d", adaptation,
+                       model_cycles[adaptation], schedule_cycles(outcome[adaptation], record_length,
+                       int'(staging.iterations), int'(staging.sweeps))));
+      plan_values[adaptation] = outcome[adaptation] == FULL && record_length == 256 &&
+                                staging.iterations == 4'd4 && staging.sweeps == defaults().sweeps &&
+                                staging.orders == 3'd4 && staging.taps == 3'd4;
+      measured[adaptation] = -1;
+    end
+
+    if (vectors[position] != UNUSED_WORD)
+      fail($sformatf("vectors: %s holds words past its last adaptation", path));
+    for (int index = 0; index < position; index++)
+      if (vectors[index] == UNUSED_WORD)
+        fail($sformatf("vectors: %s ends early (word %0d missing)", path, index));
+    $display("vectors %s: %0d adaptations, %0d words", case_name, adapt_total, position);
+  endtask
+
+  // ---------------------------------------------------------------
+  // State the testbench expects the adapter to hold
+  // ---------------------------------------------------------------
+
+  staging_t    staging;
+  bit          config_error_pending   = 1'b0;
+  bit          record_valid           = 1'b0;
+  logic [3:0]  record_chain           = 4'd0;
+  int          record_length          = 0;
+  int          record_delay           = 0;
+  bit          capture_armed          = 1'b0;
+  bit          capture_abandoned      = 1'b0;
+  int          capture_needed         = 0;
+  longint      capture_start          = 0;
+  bit          capture_known_idle     = 1'b0;
+  int          capture_source         = 0;
+  int          pending_capture_source = -1;
+
+  // adaptation in progress
+  bit          active        = 1'b0;
+  longint      adapt_edge    = 0;
+  int          active_kind   = 0;
+  int          active_file   = 0;
+  int          active_words  = 0;
+  logic [63:0] active_expect [17];
+  longint      active_cycles = 0;
+  longint      start_out     = 0;
+  longint      target_end    = 0;
+  int          word_index    = 0;
+  longint      stalls        = 0;
+  int          done_count    = 0;
+
+  // expectation for the next ADAPT handshake
+  bit          next_set  = 1'b0;
+  int          next_kind = 0;
+  int          next_file = 0;
+
+  // ports and resets
+  longint      core_cycle         = 0;
+  longint      sample_cycle       = 0;
+  realtime     core_edge_time     = 0.0;
+  realtime     sample_edge_time   = 0.0;
+  longint      cmd_fire_count     = 0;
+  longint      cap_fire_count     = 0;
+  bit          cap_fired          = 1'b0;
+  bit          checks_on          = 1'b0;
+  bit          core_reset_busy    = 1'b1;
+  longint      core_release_edge  = 0;
+  longint      core_close_first   = -1;
+  longint      core_close_last    = -2;
+  longint      sample_close_first = -1;
+  longint      sample_close_last  = -2;
+
+  // core cycle until which a CAPTURE may wait for the FIFO flush after a reset
+  longint      flush_end_cycle = -1;
+
+  // a CAPTURE accepted this close to a sample reset may be abandoned with it
+  longint      sample_race_end     = -1;
+  bit          capture_may_abandon = 1'b0;
+  bit          capture_lost        = 1'b0;
+
+  function automatic void clear_tracking();
+    staging              = defaults();
+    config_error_pending = 1'b0;
+    record_valid         = 1'b0;
+    record_chain         = 4'd0;
+    record_length        = 0;
+    record_delay         = 0;
+    capture_armed        = 1'b0;
+    capture_abandoned    = 1'b0;
+    capture_known_idle   = 1'b1;
+    capture_source       = -1;
+    active               = 1'b0;
+  endfunction
+
+  function automatic bit capture_in_progress();
+    return capture_armed && !capture_abandoned && cap_fire_count - capture_start < capture_needed;
+  endfunction
+
+  function automatic bit block_complete();
+    return capture_armed && !capture_abandoned && cap_fire_count - capture_start >= capture_needed;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Command handshake
+  // ---------------------------------------------------------------
+
+  function automatic void on_command(input logic [31:0] word, input longint cycle_now);
+    staging_t   next;
+    logic [3:0] chain;
+    bit         lost;
+    lost = 1'b0;
+    case (word[31:28])
+      OP_CAPTURE: begin
+        if (capture_in_progress())
+          fail($sformatf("CAPTURE accepted in cycle %0d while a capture was in progress", cycle_now));
+        record_valid       = 1'b1;
+        record_chain       = word[3:0];
+        record_length      = int'(staging.length);
+        record_delay       = int'(staging.delay);
+        capture_armed      = 1'b1;
+        capture_abandoned  = 1'b0;
+        capture_needed     = record_length + record_delay + HISTORY;
+        capture_start      = cap_fire_count;
+        capture_known_idle = 1'b0;
+        capture_source     = pending_capture_source;
+        capture_may_abandon = cycle_now <= sample_race_end;
+        pending_capture_source = -1;
+      end
+
+      OP_ADAPT: begin
+        if (capture_may_abandon && capture_in_progress()) begin
+          $display("CAPTURE next to the sample reset was abandoned, ADAPT in cycle %0d", cycle_now);
+          capture_abandoned = 1'b1;
+          capture_source    = -1;
+          capture_lost      = 1'b1;
+          lost              = 1'b1;
+        end
+        if (active)
+          fail($sformatf("ADAPT accepted in cycle %0d while an adaptation was running", cycle_now));
+        if (capture_in_progress())
+          fail($sformatf("ADAPT accepted in cycle %0d with %0d of %0d capture samples sent", cycle_now,
+                         cap_fire_count - capture_start, capture_needed));
+        if (!next_set)
+          fail($sformatf("ADAPT accepted in cycle %0d before the testbench offered one", cycle_now));
+        if (next_kind == EXPECT_NONE || outcome[next_file] == NO_BLOCK || lost) begin
+          if (block_complete())
+            fail($sformatf("ADAPT in cycle %0d found a complete block where none should be", cycle_now));
+          chain = record_valid ? record_chain : 4'd0;
+          active_kind      = NO_BLOCK;
+          active_words     = 1;
+          active_expect[0] = {chain, 1'b1, 43'd0, 10'd0, config_error_pending, 3'b000, 1'b1, 1'b0};
+          active_cycles    = 17;
+          active_file      = next_kind == EXPECT_FILE && !lost ? next_file : -1;
+        end
+        else begin
+          if (!block_complete())
+            fail($sformatf("ADAPT in cycle %0d found no complete block", cycle_now));
+          next = working[next_file];
+          if (record_chain != block_chain[next_file] || record_length != int'(next.length) ||
+              record_delay != int'(next.delay) || staging.orders != next.orders ||
+              staging.taps != next.taps || staging.iterations != next.iterations ||
+              staging.sweeps != next.sweeps || staging.step != next.step || staging.scale != next.scale)
+            fail($sformatf("testbench sequencing: configuration at ADAPT differs from adaptation %0d",
+                           next_file));
+          if (capture_source != block_source[next_file])
+            fail($sformatf("testbench sequencing: block of adaptation %0d not captured", next_file));
+          active_kind  = outcome[next_file];
+          active_words = output_count[next_file];
+          for (int index = 0; index < active_words; index++)
+            active_expect[index] = vectors[output_first[next_file] + index];
+          active_expect[active_words - 1][5] = config_error_pending;
+          active_cycles = model_cycles[next_file];
+          active_file   = next_file;
+        end
+        start_out  = active_cycles - active_words + 1;
+        target_end = active_cycles - 17 - phase_length(7, 0, 0, int'(staging.sweeps));
+        config_error_pending = 1'b0;
+        capture_known_idle   = 1'b1;
+        next_set    = 1'b0;
+        active      = 1'b1;
+        adapt_edge  = cycle_now;
+        word_index  = 0;
+        stalls      = 0;
+      end
+
+      default: begin
+        next = staging;
+        if (decode(word, next))
+          staging = next;
+        else
+          config_error_pending = 1'b1;
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Core clock monitor
+  // ---------------------------------------------------------------
+
+  bit          coef_hold_pending = 1'b0;
+  logic [63:0] coef_hold_data    = '0;
+  bit          cmd_fired_last    = 1'b0;
+  bit          offer_live        = 1'b0;
+  logic [31:0] offer_word        = '0;
+  longint      offer_first       = 0;
+
+  always @(posedge clk_core) begin : core_monitor
+    longint cycle_now;
+    bit     window;
+    bit     cmd_fire;
+    bit     coef_fire;
+    longint relative;
+    longint due;
+    bit     may_wait;
+
+    core_cycle     = core_cycle + 1;
+    core_edge_time = $realtime;
+    cycle_now      = core_cycle;
+    cmd_fire  = cmd_valid && cmd_ready;
+    coef_fire = coef_valid && coef_ready;
+    window    = core_reset_busy || cycle_now <= core_release_edge + OPEN_EDGES;
+    relative  = cycle_now - adapt_edge;
+
+    if (checks_on && !finished) begin
+      // known outputs
+      if ($isunknown({cmd_ready, coef_valid}) || (coef_valid && $isunknown(coef_data)))
+        fail($sformatf("unknown control output in cycle %0d", cycle_now));
+
+      // closed ports while the core domain is in reset
+      if (cycle_now >= core_close_first && cycle_now <= core_close_last) begin
+        if (cmd_ready)
+          fail($sformatf("cmd_ready high in cycle %0d during the core reset", cycle_now));
+        if (coef_valid)
+          fail($sformatf("coef_valid high in cycle %0d during the core reset", cycle_now));
+      end
+
+      // coefficient word held until accepted
+      if (coef_hold_pending && !window) begin
+        if (!coef_valid)
+          fail($sformatf("coef_valid dropped in cycle %0d before coef_ready", cycle_now));
+        else if (coef_data != coef_hold_data)
+          fail($sformatf("coef_data changed in cycle %0d before coef_ready (%016x to %016x)", cycle_now,
+                         coef_hold_data, coef_data));
+      end
+
+      // command acceptance, cmd_ready may follow a new word one cycle late
+      if (cmd_valid && !(offer_live && cmd_data == offer_word)) begin
+        offer_live  = 1'b1;
+        offer_word  = cmd_data;
+        offer_first = cycle_now;
+      end
+      if (cmd_fired_last && cmd_ready)
+        fail($sformatf("cmd_ready high in cycle %0d, right after a handshake", cycle_now));
+      if (cmd_valid && !window) begin
+        case (cmd_data[31:28])
+          OP_CAPTURE: begin
+            may_wait = !capture_known_idle || (active && (active_kind != FULL || relative <= target_end)) ||
+                       cycle_now == offer_first || cycle_now <= flush_end_cycle;
+            if (cmd_fire && active && active_kind == FULL && relative <= target_end)
+              fail($sformatf("CAPTURE accepted in cycle %0d of the adaptation, its target pass ends in cycle %0d",
+                             relative, target_end));
+            if (!cmd_fire && !may_wait)
+              fail($sformatf("CAPTURE held in cycle %0d with no capture or target pass running", cycle_now));
+          end
+          OP_ADAPT: begin
+            may_wait = active || !capture_known_idle || cycle_now == offer_first;
+            if (!cmd_fire && !may_wait)
+              fail($sformatf("ADAPT held in cycle %0d with no adaptation or capture running", cycle_now));
+          end
+          default: begin
+            if (!cmd_fire && cycle_now > offer_first)
+              fail($sformatf("configuration word %08x held from cycle %0d to %0d", cmd_data, offer_first, cycle_now));
+          end
+        endcase
+      end
+
+      // output schedule
+      if (active) begin
+        due = start_out + word_index + stalls;
+        if (coef_valid && relative < due)
+          fail($sformatf("coef_valid in cycle %0d of the adaptation with %016x, word %0d is due in cycle %0d",
+                         relative, coef_data, word_index, due));
+        if (!coef_valid && relative >= due && !window)
+          fail($sformatf("word %0d not offered in cycle %0d of the adaptation", word_index, relative));
+        if (coef_valid && !coef_ready && relative >= due)
+          stalls++;
+      end
+      else if (coef_valid && !window)
+        fail($sformatf("coef_valid in cycle %0d with no adaptation running", cycle_now));
+    end
+
+    coef_hold_pending = coef_valid && !coef_ready;
+    coef_hold_data    = coef_data;
+    cmd_fired_last    = cmd_fire;
+
+    // handshakes
+    if (cmd_fire) begin
+      offer_live = 1'b0;
+      cmd_fire_count++;
+      if (checks_on)
+        on_command(cmd_data, cycle_now);
+    end
+    if (coef_fire && checks_on)
+      on_coefficient(coef_data, cycle_now);
+  end
+
+  // ---------------------------------------------------------------
+  // Coefficient handshake
+  // ---------------------------------------------------------------
+
+  function automatic void on_coefficient(input logic [63:0] word, input longint cycle_now);
+    longint relative;
+    longint due;
+    if (!active) begin
+      fail($sformatf("coefficient word %016x accepted in cycle %0d with no adaptation running", word, cycle_now));
+      return;
+    end
+    relative = cycle_now - adapt_edge;
+    due      = start_out + word_index + stalls;
+    if (word != active_expect[word_index])
+      fail($sformatf("adaptation %0d word %0d is %016x, expected %016x (differing bits %016x)", active_file,
+                     word_index, word, active_expect[word_index], word ^ active_expect[word_index]));
+    if (word_index == active_words - 1 && relative != active_cycles + stalls)
+      fail($sformatf("adaptation %0d took %0d cycles, expected %0d (model %0d, %0d stall cycles)",
+                     active_file, relative, active_cycles + stalls, active_cycles, stalls));
+    if (relative != due)
+      fail($sformatf("adaptation %0d word %0d accepted in cycle %0d, due in cycle %0d", active_file,
+                     word_index, relative, due));
+    word_index++;
+    if (word_index == active_words) begin
+      if (active_file >= 0)
+        $display("adaptation %0d: chain %0d, %0d words, %0d cycles (model %0d, %0d stall cycles)",
+                 active_file, word[63:60], active_words, relative, active_cycles, stalls);
+      else
+        $display("request without a block: chain %0d, status word alone in %0d cycles", word[63:60], relative);
+      if (active_file >= 0 && stalls == 0)
+        measured[active_file] = relative > measured[active_file] ? relative : measured[active_file];
+      active           = 1'b0;
+      done_count++;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Sample clock monitor
+  // ---------------------------------------------------------------
+
+  always @(posedge clk_sample) begin : sample_monitor
+    sample_cycle     = sample_cycle + 1;
+    sample_edge_time = $realtime;
+    if (checks_on && !finished) begin
+      if ($isunknown(cap_ready))
+        fail($sformatf("unknown cap_ready in clk_sample cycle %0d", sample_cycle));
+      if (sample_cycle >= sample_close_first && sample_cycle <= sample_close_last && cap_ready)
+        fail($sformatf("cap_ready high in clk_sample cycle %0d during the sample reset", sample_cycle));
+    end
+    cap_fired = cap_valid && cap_ready;
+    if (cap_fired)
+      cap_fire_count++;
+  end
+
+  // ---------------------------------------------------------------
+  // Handshake outputs change only at their own clock edge
+  // ---------------------------------------------------------------
+
+  always @(cap_ready)
+    if (checks_on && $realtime != sample_edge_time)
+      fail("cap_ready changed between clk_sample edges");
+
+  always @(cmd_ready)
+    if (checks_on && $realtime != core_edge_time)
+      fail("cmd_ready changed between clk_core edges");
+
+  always @(coef_valid)
+    if (checks_on && $realtime != core_edge_time)
+      fail("coef_valid changed between clk_core edges");
+
+  // ---------------------------------------------------------------
+  // Capture stream driver
+  // ---------------------------------------------------------------
+
+  logic [63:0] sample_queue [$];
+  int          sample_gap_percent = 0;
+  bit          flush_watch        = 1'b0;
+  bit          flush_low_seen     = 1'b0;
+  int          flush_wait         = 0;
+  bit          withdraw_on_close  = 1'b0;
+  bit          keep_streaming     = 1'b0;
+
+  initial begin : capture_driver
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge clk_sample);
+      if (cap_valid && cap_fired) begin
+        void'(sample_queue.pop_front());
+        cap_valid = 1'b0;
+        waited    = 0;
+      end
+
+      // the FIFO flush that a core reset starts must close cap_ready for a while
+      if (flush_watch) begin
+        flush_wait++;
+        if (!cap_ready) begin
+          flush_low_seen = 1'b1;
+          if (!keep_streaming) begin
+            sample_queue.delete();
+            cap_valid = 1'b0;
+            waited    = 0;
+          end
+        end
+        else if (flush_low_seen) begin
+          flush_watch     = 1'b0;
+          flush_end_cycle = core_cycle + 16;
+        end
+        if (flush_wait > CAP_WAIT_LIMIT)
+          fail("cap_ready never dropped for the FIFO flush after the core reset");
+      end
+      if (withdraw_on_close && !cap_ready) begin
+        withdraw_on_close = 1'b0;
+        sample_queue.delete();
+        cap_valid = 1'b0;
+        waited    = 0;
+      end
+
+      if (cap_valid) begin
+        waited++;
+        if (waited > CAP_WAIT_LIMIT)
+          fail($sformatf("cap_ready low for %0d clk_sample cycles", waited));
+      end
+      else if (sample_queue.size() != 0 && random_range(0, 99) >= sample_gap_percent) begin
+        cap_data  = sample_queue[0];
+        cap_valid = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Coefficient stream receiver
+  // ---------------------------------------------------------------
+
+  int          coef_stall_percent = 0;
+  int          coef_hold_word     = -1;
+  int          coef_hold_cycles   = 0;
+
+  initial begin : coefficient_receiver
+    forever begin
+      @(negedge clk_core);
+
+      // ready during the core reset, so that an open port would complete a transfer
+      if (core_cycle >= core_close_first - 1 && core_cycle <= core_close_last)
+        coef_ready = 1'b1;
+      else if (active && word_index == coef_hold_word && coef_hold_cycles > 0) begin
+        coef_ready = 1'b0;
+        if (coef_valid)
+          coef_hold_cycles--;
+      end
+      else
+        coef_ready = random_range(0, 99) >= coef_stall_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------
+
+  localparam real WATCHDOG_NS = 3.0e6;
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run still going after %0.0f ns", WATCHDOG_NS));
+  end
+
+  // ---------------------------------------------------------------
+  // Command stream tasks
+  // ---------------------------------------------------------------
+
+  int cmd_gap_percent = 0;
+
+  task automatic cmd_put(input logic [31:0] word);
+    longint start;
+    longint fired_before;
+    start = core_cycle;
+    while (cmd_valid) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail("command stream stuck");
+    end
+    fired_before = cmd_fire_count;
+    cmd_data  = word;
+    cmd_valid = 1'b1;
+    while (cmd_fire_count == fired_before) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail($sformatf("command %08x not accepted in %0d cycles", word, WAIT_LIMIT));
+    end
+    cmd_valid = 1'b0;
+    while (random_range(0, 99) < cmd_gap_percent)
+      @(negedge clk_core);
+  endtask
+
+  // offered from a thread of its own, so that the caller can go on
+  task automatic cmd_offer(input logic [31:0] word);
+    fork
+      cmd_put(word);
+    join_none
+    #0;
+  endtask
+
+  task automatic wait_cmd_idle();
+    longint start;
+    start = core_cycle;
+    while (cmd_valid) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail("command stream stuck");
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic expect_file(input int adaptation);
+    next_set  = 1'b1;
+    next_kind = EXPECT_FILE;
+    next_file = adaptation;
+  endtask
+
+  task automatic expect_no_block();
+    next_set  = 1'b1;
+    next_kind = EXPECT_NONE;
+    next_file = 0;
+  endtask
+
+  task automatic wait_done(input int target);
+    longint start;
+    start = core_cycle;
+    while (done_count < target) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail($sformatf("no status word %0d cycles after the request", WAIT_LIMIT));
+    end
+  endtask
+
+  // until the running adaptation reaches a cycle
+  task automatic wait_relative(input longint relative);
+    longint start;
+    int     entry_done;
+    start      = core_cycle;
+    entry_done = done_count;
+    while (!(active && core_cycle - adapt_edge >= relative) && done_count == entry_done) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail($sformatf("adaptation never reached cycle %0d", relative));
+    end
+  endtask
+
+  function automatic longint phase_middle(input int phase, input staging_t work);
+    return phase_first(phase, int'(work.length), int'(work.iterations), int'(work.sweeps)) +
+           phase_length(phase, int'(work.length), int'(work.iterations), int'(work.sweeps)) / 2;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Capture stream tasks
+  // ---------------------------------------------------------------
+
+  task automatic push_block(input int source);
+    for (int index = 0; index < sample_count[source]; index++)
+      sample_queue.push_back(vectors[sample_first[source] + index]);
+  endtask
+
+  task automatic push_junk(input int count);
+    for (int index = 0; index < count; index++)
+      sample_queue.push_back({random32(), random32()});
+  endtask
+
+  task automatic wait_samples(input longint count);
+    longint start;
+    start = core_cycle;
+    while (cap_fire_count - capture_start < count) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail("capture samples not accepted");
+    end
+  endtask
+
+  // nothing left in flight, so that a CAPTURE sees only the samples sent after it
+  task automatic wait_stream_idle();
+    longint start;
+    start = core_cycle;
+    while (sample_queue.size() != 0 || cap_valid || flush_watch || withdraw_on_close) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail("capture stream stuck");
+    end
+    wait_core(24);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Adaptation tasks
+  // ---------------------------------------------------------------
+
+  task automatic send_commands(input int adaptation);
+    logic [31:0] word;
+    for (int index = 0; index < command_count[adaptation]; index++) begin
+      word = vectors[command_first[adaptation] + index][31:0];
+      if (word[31:28] == OP_CAPTURE) begin
+        wait_stream_idle();
+        pending_capture_source = adaptation;
+      end
+      cmd_put(word);
+      if (word[31:28] == OP_CAPTURE)
+        push_block(adaptation);
+    end
+  endtask
+
+  task automatic request(input int adaptation);
+    int target;
+    target = done_count + 1;
+    expect_file(adaptation);
+    cmd_put(ADAPT_WORD);
+    wait_done(target);
+  endtask
+
+  task automatic run_file(input int adaptation);
+    send_commands(adaptation);
+    request(adaptation);
+  endtask
+
+  task automatic request_no_block();
+    int target;
+    target = done_count + 1;
+    expect_no_block();
+    cmd_put(ADAPT_WORD);
+    wait_done(target);
+  endtask
+
+  // staging as the model had it before the adaptation's own words
+  task automatic restore_staging(input int adaptation);
+    staging_t target;
+    target = staging_before[adaptation];
+    cmd_put(set_model_word(target));
+    cmd_put(set_step_word(target.step));
+    cmd_put(set_block_word(target.length, target.delay));
+    cmd_put(set_scale_word(target.scale));
+  endtask
+
+  // block and staging of an adaptation, whatever came before
+  task automatic restore_setup(input int adaptation);
+    staging_t work;
+    work = working[adaptation];
+    wait_stream_idle();
+    cmd_put(set_block_word(work.length, work.delay));
+    pending_capture_source = block_source[adaptation];
+    cmd_put(capture_word(block_chain[adaptation]));
+    push_block(block_source[adaptation]);
+    cmd_put(set_model_word(work));
+    cmd_put(set_step_word(work.step));
+    cmd_put(set_scale_word(work.scale));
+  endtask
+
+  // the model's order for one adaptation, after any disturbance
+  task automatic prepare(input int adaptation);
+    int source;
+    source = block_source[adaptation];
+    wait_stream_idle();
+    if (source >= 0 && source != adaptation && !(block_complete() && capture_source == source)) begin
+      cmd_put(set_block_word(working[adaptation].length, working[adaptation].delay));
+      pending_capture_source = source;
+      cmd_put(capture_word(block_chain[adaptation]));
+      push_block(source);
+      wait_stream_idle();
+    end
+    restore_staging(adaptation);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------
+
+  function automatic bit near_edge(input realtime moment, input realtime last_edge, input real period,
+                                   input real margin);
+    real offset;
+    offset = moment - last_edge;
+    offset = offset - period * $floor(offset / period);
+    return offset < margin || period - offset < margin;
+  endfunction
+
+  // a reset edge must not fall on either clock's edge
+  task automatic wait_clear_of_edges(input real core_margin, input real sample_margin);
+    repeat (80) begin
+      if (!near_edge($realtime, core_edge_time, core_period, core_margin) &&
+          !near_edge($realtime, sample_edge_time, sample_period, sample_margin))
+        return;
+      #(EDGE_MARGIN);
+    end
+    fail("testbench: no time clear of both clocks' edges");
+  endtask
+
+  // Core reset of a number of clk_core cycles, a fraction of a clk_sample period after its
+  // edge. A nonzero probe word is offered after the third edge, which is still inside the
+  // reset when it is three cycles or longer, so an open port would take it.
+  task automatic pulse_core_reset(input int cycles, input real phase, input logic [31:0] probe);
+    longint base;
+    @(posedge clk_sample);
+    #(phase * sample_period);
+    wait_clear_of_edges(6.0 * EDGE_MARGIN, EDGE_MARGIN);
+    rst_core_n        = 1'b0;
+    base              = core_cycle;
+    core_reset_busy   = 1'b1;
+    core_close_first  = base + CLOSE_EDGE;
+    core_close_last   = base + 1000000;
+    flush_watch       = 1'b1;
+    flush_low_seen    = 1'b0;
+    flush_wait        = 0;
+    flush_end_cycle   = core_cycle + 1000000;
+    fork
+      begin
+        #(cycles * core_period);
+        wait_clear_of_edges(EDGE_MARGIN, EDGE_MARGIN);
+        rst_core_n        = 1'b1;
+        core_close_last   = core_cycle + REOPEN_EDGE;
+        core_release_edge = core_cycle;
+        core_reset_busy   = 1'b0;
+        if (core_cycle - base != cycles)
+          fail($sformatf("testbench: core reset saw %0d edges, %0d wanted", core_cycle - base, cycles));
+      end
+      begin
+        // a word accepted before the port closed is lost to the reset, so
+        // the next one is offered only after the third edge
+        while (core_cycle < base + CLOSE_EDGE - 1)
+          @(negedge clk_core);
+        clear_tracking();
+        if (probe != 32'd0)
+          cmd_offer(probe);
+      end
+    join
+    $display("core reset of %0d cycles released at %0.3f ns", cycles, $realtime);
+  endtask
+
+  // sample reset of a number of clk_sample cycles, a fraction of a clk_core period after its edge
+  task automatic pulse_sample_reset(input int cycles, input real phase);
+    longint base;
+    @(posedge clk_core);
+    #(phase * core_period);
+    wait_clear_of_edges(EDGE_MARGIN, 6.0 * EDGE_MARGIN);
+    rst_sample_n       = 1'b0;
+    base               = sample_cycle;
+    sample_close_first = base + CLOSE_EDGE;
+    sample_close_last  = base + 1000000;
+    sample_race_end    = core_cycle + 1000000;
+    if (capture_in_progress()) begin
+      capture_abandoned = 1'b1;
+      capture_source    = -1;
+    end
+    #(cycles * sample_period);
+    wait_clear_of_edges(EDGE_MARGIN, EDGE_MARGIN);
+    rst_sample_n       = 1'b1;
+    sample_close_last  = sample_cycle + REOPEN_EDGE;
+    sample_race_end    = core_cycle + 32;
+    flush_end_cycle    = core_cycle + 32;
+    if (sample_cycle - base != cycles)
+      fail($sformatf("testbench: sample reset saw %0d edges, %0d wanted", sample_cycle - base, cycles));
+    $display("sample reset of %0d cycles released at %0.3f ns", cycles, $realtime);
+  endtask
+
+  task automatic initial_reset();
+    clear_tracking();
+    repeat (10) @(negedge clk_sample);
+    checks_on = 1'b1;
+    #(0.37);
+    wait_clear_of_edges(EDGE_MARGIN, EDGE_MARGIN);
+    rst_sample_n      = 1'b1;
+    repeat (3) @(negedge clk_core);
+    #(0.11);
+    wait_clear_of_edges(EDGE_MARGIN, EDGE_MARGIN);
+    rst_core_n        = 1'b1;
+    core_release_edge = core_cycle;
+    core_reset_busy   = 1'b0;
+    wait_core(OPEN_EDGES + 4);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------
+
+  // model order, each adaptation's words after the previous status word
+  task automatic run_in_order();
+    for (int adaptation = 0; adaptation < adapt_total; adaptation++)
+      run_file(adaptation);
+  endtask
+
+  task automatic run_workload();
+    int     longest;
+    longest = -1;
+    run_in_order();
+    for (int adaptation = 0; adaptation < adapt_total; adaptation++)
+      if (plan_values[adaptation] && (longest < 0 || measured[adaptation] > measured[longest]))
+        longest = adaptation;
+    if (longest < 0)
+      fail("workload: no adaptation at plan values");
+    $display("FIGURE adapt_cycles %0d", measured[longest]);
+    $display("FIGURE model_cycles %0d", model_cycles[longest]);
+  endtask
+
+  // rejected words and boundary values between adaptations
+  task automatic run_rejects();
+    logic [31:0] rejected [16];
+    logic [31:0] boundary [6];
+    rejected[0]  = 32'h0000_0000;
+    rejected[1]  = 32'h5123_4567;
+    rejected[2]  = 32'hf000_0001;
+    rejected[3]  = 32'h1000_3f0f;
+    rejected[4]  = 32'h1000_0035;
+    rejected[5]  = 32'h2000_0000;
+    rejected[6]  = 32'h2000_8001;
+    rejected[7]  = 32'h20ff_ffff;
+    rejected[8]  = 32'h3000_003f;
+    rejected[9]  = 32'h3000_5bea;
+    rejected[10] = 32'h4000_3fff;
+    rejected[11] = 32'h4000_8001;
+    rejected[12] = 32'ha000_0000;
+    rejected[13] = 32'h7fff_ffff;
+    rejected[14] = 32'h3fff_fc00;
+    rejected[15] = 32'h4000_0000;
+    boundary[0]  = set_block_word(10'd1021, 10'd0);
+    boundary[1]  = set_block_word(10'd64, 10'd957);
+    boundary[2]  = set_step_word(16'h8000);
+    boundary[3]  = set_step_word(16'h0001);
+    boundary[4]  = set_scale_word(16'h4000);
+    boundary[5]  = {OP_SET_MODEL, 14'h3fff, 6'd63, 4'd15, 2'd0, 2'd0};
+    for (int adaptation = 0; adaptation < adapt_total; adaptation++) begin
+      for (int index = 0; index < 3 && adaptation % 2 == 0; index++)
+        cmd_put(rejected[(3 * adaptation + index) % 16]);
+      cmd_put(boundary[adaptation % 6]);
+      cmd_put(boundary[(adaptation + 3) % 6]);
+      if (adaptation > 0 && outcome[adaptation] != NO_BLOCK && block_source[adaptation] != adaptation)
+        prepare(adaptation);
+      else
+        restore_staging(adaptation);
+      run_file(adaptation);
+    end
+  endtask
+
+  task automatic run_stalls();
+    coef_stall_percent = 30;
+    sample_gap_percent = 35;
+    cmd_gap_percent    = 40;
+    for (int adaptation = 0; adaptation < adapt_total; adaptation++) begin
+      coef_hold_word   = random_range(1, 15);
+      coef_hold_cycles = random_range(20, 60);
+      run_file(adaptation);
+    end
+    coef_hold_word = 16;
+    coef_hold_cycles = 40;
+    request(adapt_total - 1);
+  endtask
+
+  function automatic logic [31:0] random_configuration();
+    logic [31:0] word;
+    int          length;
+    word = random32();
+    case (random_range(1, 4))
+      1: begin
+        word[31:28] = OP_SET_MODEL;
+        if (word[7:4] == 4'd0)
+          word[4] = 1'b1;
+        if (word[13:8] == 6'd0)
+          word[8] = 1'b1;
+      end
+      2: begin
+        word[31:28] = OP_SET_STEP;
+        word[15:0]  = 16'(random_range(1, 32768));
+      end
+      3: begin
+        word[31:28] = OP_SET_BLOCK;
+        length      = random_range(64, 1021);
+        word[9:0]   = 10'(length);
+        word[19:10] = 10'(random_range(0, 1021 - length));
+      end
+      default: begin
+        word[31:28] = OP_SET_SCALE;
+        word[15:0]  = 16'(random_range(16384, 32768));
+      end
+    endcase
+    return word;
+  endfunction
+
+  // configuration words during the capture and during every phase
+  task automatic run_config();
+    staging_t    work;
+    logic [31:0] word;
+    int          target;
+    int          stray_length;
+    for (int adaptation = 0; adaptation < adapt_total; adaptation++) begin
+      work   = working[adaptation];
+      target = done_count + 1;
+      if (adaptation > 0)
+        prepare(adaptation);
+      for (int index = 0; index < command_count[adaptation]; index++) begin
+        word = vectors[command_first[adaptation] + index][31:0];
+        if (word[31:28] == OP_CAPTURE) begin
+          wait_stream_idle();
+          pending_capture_source = adaptation;
+          word[27:4] = 24'(random32());
+        end
+        cmd_put(word);
+      end
+      if (block_source[adaptation] == adaptation) begin
+        push_block(adaptation);
+        repeat (4)
+          cmd_put(random_configuration());
+        cmd_put(set_block_word(10'(random_range(64, 500)), 10'(random_range(0, 500))));
+        cmd_put(set_model_word(work));
+        cmd_put(set_step_word(work.step));
+        cmd_put(set_scale_word(work.scale));
+      end
+      expect_file(adaptation);
+      cmd_put({OP_ADAPT, 28'(random32())});
+      if (outcome[adaptation] == FULL) begin
+        for (int phase = 0; phase < 9; phase++) begin
+          wait_relative(phase_middle(phase, work));
+          if (adaptation == 1 && phase == 2) begin
+            // another chain and block length waiting behind the adaptation
+            stray_length = random_range(64, 200);
+            cmd_put(set_block_word(10'(stray_length), 10'd5));
+            pending_capture_source = -1;
+            cmd_put(capture_word(block_chain[adaptation] ^ 4'h5));
+            push_junk(stray_length + 5 + HISTORY);
+          end
+          else if (active) begin
+            cmd_put(random_configuration());
+            cmd_put(random_configuration());
+          end
+        end
+      end
+      wait_done(target);
+    end
+  endtask
+
+  // requests around a capture, captures during an adaptation and a capture
+  task automatic run_requests();
+    int list [4];
+    int found;
+    int target;
+    found = 0;
+    for (int adaptation = 0; adaptation < adapt_total && found < 4; adaptation++)
+      if (outcome[adaptation] == FULL && block_source[adaptation] == adaptation && commands_valid[adaptation])
+        list[found++] = adaptation;
+    if (found < 4)
+      fail("requests: the case needs four adaptations with captures of their own");
+
+    // no block yet
+    request_no_block();
+
+    // request during the capture
+    prepare(list[0]);
+    send_commands(list[0]);
+    request(list[0]);
+
+    // request before a capture, the same block again with the next capture behind it
+    target = done_count + 2;
+    expect_file(list[0]);
+    cmd_put(ADAPT_WORD);
+    prepare(list[1]);
+    send_commands(list[1]);
+    expect_file(list[1]);
+    cmd_put(ADAPT_WORD);
+
+    // capture during the adaptation, request well after the capture
+    wait_relative(phase_middle(2, working[list[1]]));
+    prepare(list[2]);
+    send_commands(list[2]);
+    wait_done(target);
+    wait_stream_idle();
+    wait_core(200);
+    request(list[2]);
+
+    // capture packet during a capture
+    sample_gap_percent = 70;
+    prepare(list[3]);
+    send_commands(list[3]);
+    wait_samples(20);
+    pending_capture_source = list[3];
+    cmd_put(vectors[command_first[list[3]] + command_count[list[3]] - 1][31:0]);
+    sample_gap_percent = 0;
+    push_block(list[3]);
+    request(list[3]);
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_resets(input int reference);
+    staging_t work;
+    int       target;
+    bit       stream_busy;
+    work = working[reference];
+
+    // baseline
+    restore_setup(reference);
+    request(reference);
+
+    // core reset in a stream of configuration words
+    for (int cycles = 1; cycles <= 4; cycles += 3) begin
+      stream_busy = 1'b1;
+      fork
+        begin
+          repeat (12)
+            cmd_put(random_configuration());
+          stream_busy = 1'b0;
+        end
+      join_none
+      wait_core(9);
+      pulse_core_reset(cycles, 0.5, 32'd0);
+      while (stream_busy)
+        @(negedge clk_core);
+      restore_setup(reference);
+      request(reference);
+    end
+
+    // core reset during a capture, ADAPT waiting behind it
+    restore_setup(reference);
+    wait_samples(capture_needed / 3);
+    target = done_count + 1;
+    expect_no_block();
+    cmd_offer(ADAPT_WORD);
+    wait_core(3);
+    pulse_core_reset(3, 0.3, 32'd0);
+    wait_done(target);
+    wait_cmd_idle();
+    restore_setup(reference);
+    request(reference);
+
+    // core reset during the inversion, ADAPT waiting
+    restore_setup(reference);
+    expect_file(reference);
+    cmd_put(ADAPT_WORD);
+    wait_relative(phase_middle(5, work));
+    target = done_count + 1;
+    expect_no_block();
+    cmd_offer(ADAPT_WORD);
+    pulse_core_reset(2, 0.6, 32'd0);
+    wait_done(target);
+    wait_cmd_idle();
+    restore_setup(reference);
+    request(reference);
+
+    // core reset in the output phase with a transfer pending on every port
+    restore_setup(reference);
+    expect_file(reference);
+    cmd_put(ADAPT_WORD);
+    coef_hold_word   = 5;
+    coef_hold_cycles = 1000000;
+    wait_relative(start_out + 8);
+    target = done_count + 1;
+    expect_no_block();
+    cmd_offer(ADAPT_WORD);
+    push_junk(40);
+    wait_core(2);
+    pulse_core_reset(4, 0.85, 32'd0);
+    coef_hold_word = -1;
+    wait_done(target);
+    wait_cmd_idle();
+    restore_setup(reference);
+    request(reference);
+
+    // sample reset during a capture, ADAPT waiting
+    restore_setup(reference);
+    wait_samples(capture_needed / 3);
+    target = done_count + 1;
+    expect_no_block();
+    cmd_offer(ADAPT_WORD);
+    pulse_sample_reset(2, 0.4);
+    wait_done(target);
+    wait_cmd_idle();
+    restore_setup(reference);
+    request(reference);
+
+    // sample reset during the Gram pass, the next CAPTURE waiting
+    restore_setup(reference);
+    expect_file(reference);
+    cmd_put(ADAPT_WORD);
+    wait_relative(phase_middle(2, work) - 400);
+    pending_capture_source = -1;
+    push_junk(30);
+    wait_core(20);
+    pulse_sample_reset(3, 0.7);
+    wait_stream_idle();
+    target = done_count + 1;
+    pending_capture_source = block_source[reference];
+    cmd_put(capture_word(block_chain[reference]));
+    push_block(block_source[reference]);
+    wait_done(target);
+    request(reference);
+
+    // sample reset in the output phase with a transfer pending on every port
+    expect_file(reference);
+    cmd_put(ADAPT_WORD);
+    coef_hold_word   = 8;
+    coef_hold_cycles = 30;
+    wait_relative(start_out + 9);
+    target = done_count + 2;
+    expect_file(reference);
+    cmd_offer(ADAPT_WORD);
+    push_junk(20);
+    wait_core(3);
+    pulse_sample_reset(4, 0.2);
+    wait_done(target);
+    coef_hold_word = -1;
+  endtask
+
+  // short resets of either domain at swept phase, each followed by a capture and an adaptation
+  task automatic run_core_sweep(input int reference);
+    staging_t work;
+    work = working[reference];
+    for (int cycles = 1; cycles <= 4; cycles++) begin
+      for (int step = 0; step < 4; step++) begin
+        restore_setup(reference);
+        wait_samples(20);
+        pulse_core_reset(cycles, 0.125 + 0.25 * step + 0.03 * cycles, set_block_word(work.length, work.delay));
+
+        // capture packet right behind the first word
+        pending_capture_source = block_source[reference];
+        cmd_put(capture_word(block_chain[reference]));
+        wait_stream_idle();
+        push_block(block_source[reference]);
+        cmd_put(set_model_word(work));
+        cmd_put(set_step_word(work.step));
+        cmd_put(set_scale_word(work.scale));
+        request(reference);
+      end
+    end
+
+    // a second core reset during the flush of the first, with pairs still flowing
+    for (int delay = 0; delay < 14; delay += 2) begin
+      restore_setup(reference);
+      wait_samples(20);
+      keep_streaming = 1'b1;
+      push_junk(80);
+      pulse_core_reset(1, 0.3, 32'd0);
+      wait_core(delay);
+      keep_streaming = 1'b0;
+      pulse_core_reset(1 + delay % 3, 0.7, set_block_word(work.length, work.delay));
+      wait_stream_idle();
+      pending_capture_source = block_source[reference];
+      cmd_put(capture_word(block_chain[reference]));
+      push_block(block_source[reference]);
+      cmd_put(set_model_word(work));
+      cmd_put(set_step_word(work.step));
+      cmd_put(set_scale_word(work.scale));
+      request(reference);
+    end
+  endtask
+
+  task automatic run_sample_sweep(input int reference);
+    staging_t work;
+    int       target;
+    work = working[reference];
+    for (int cycles = 1; cycles <= 4; cycles++) begin
+      for (int step = 0; step < 4; step++) begin
+        restore_setup(reference);
+        wait_samples(20);
+        if (step % 2 == 0) begin
+          // capture packet in the first clk_core cycle after the reset
+          withdraw_on_close = 1'b1;
+          capture_lost      = 1'b0;
+          pulse_sample_reset(cycles, 0.125 + 0.25 * step + 0.05 * cycles);
+          pending_capture_source = block_source[reference];
+          cmd_put(capture_word(block_chain[reference]));
+          wait_stream_idle();
+          push_block(block_source[reference]);
+          request(reference);
+          if (capture_lost) begin
+            restore_setup(reference);
+            request(reference);
+          end
+        end
+        else begin
+          // capture samples offered in the first clk_sample cycle after the reset
+          target = done_count + 1;
+          expect_no_block();
+          cmd_offer(ADAPT_WORD);
+          pulse_sample_reset(cycles, 0.125 + 0.25 * step + 0.05 * cycles);
+          wait_done(target);
+          wait_cmd_idle();
+          restore_setup(reference);
+          request(reference);
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------
+
+  initial begin : main
+    string test_name;
+    string case_name;
+    int    reference;
+    int    seed;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "vectors";
+    if (!$value$plusargs("case=%s", case_name))
+      fail("no +case given");
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ 32'(seed);
+    load_vectors(case_name);
+
+    // the shortest full adaptation is the one to return to after resets
+    reference = -1;
+    if (!$value$plusargs("index=%d", reference))
+      for (int adaptation = adapt_total - 1; adaptation >= 0; adaptation--)
+        if (outcome[adaptation] == FULL && (reference < 0 || model_cycles[adaptation] <= model_cycles[reference]))
+          reference = adaptation;
+    if (reference < 0 || reference >= adapt_total || outcome[reference] != FULL)
+      fail("no adaptation with a full coefficient set to return to after resets");
+
+    initial_reset();
+    case (test_name)
+      "workload":     run_workload();
+      "vectors":      run_in_order();
+      "rejects":      run_rejects();
+      "stalls":       run_stalls();
+      "config":       run_config();
+      "requests":     run_requests();
+      "resets":       run_resets(reference);
+      "core_sweep":   run_core_sweep(reference);
+      "sample_sweep": run_sample_sweep(reference);
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cmd_idle();
+    wait_core(40);
+    if (active)
+      fail("adaptation still running at the end");
+    $display("%0d adaptations checked in %0d clk_core cycles", done_count, core_cycle);
+    $display("BENCH PASS");
+    finished = 1'b1;
+    $finish;
+  end
+
+endmodule
