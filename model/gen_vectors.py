@@ -240,7 +240,7 @@ def case_orders():
 
 def case_scale():
     """Target scale below one on the second and third adaptations."""
-    session = Session("scale", "Scale 1.0, then 0.75 and 0.5, each applying the last set, N 64, chain 6.")
+    session = Session("scale", "Scale 1.0, then 0.75 and 0.5 at N 64, then N 300 (product shift 1) with mixed-bit mu and s, each applying the last set, chain 6.")
     signal = transmit_signal(SIGNAL_LENGTH, -12.0, seed=71)
     chain = Chain(6, signal, PowerAmplifier(PA_MODERATE), noise_dbfs=-70.0, seed=72)
 
@@ -249,6 +249,9 @@ def case_scale():
     result = session.adapt([set_scale(0x6000), capture(6)], chain.capture(64, 0, 900), chain)
     assert result.flags.valid
     result = session.adapt([set_scale(0x4000), capture(6)], chain.capture(64, 0, 1700), chain)
+    assert result.flags.valid
+    result = session.adapt([set_block(300, 5), set_step(0x5A3D), set_scale(0x6B5B), capture(6)],
+                           chain.capture(300, 5, 2500), chain)
     assert result.flags.valid
     return session
 

@@ -26,13 +26,13 @@ module dpd_adapter #(
     input  wire         scan_en,
     input  wire         scan_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [19:0]  scan_in,
+    input  wire [31:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [19:0]  scan_out
+    output wire [31:0]  scan_out
 );
 
     // chains are stitched by the flow
-    assign scan_out = 20'd0;
+    assign scan_out = 32'd0;
 
     // ---------------------------------------------------------------
     // Resets
@@ -131,6 +131,7 @@ module dpd_adapter #(
     wire         side_from_target;
     wire [1:0]   side_lane;
     wire         select_shift;
+    wire         select_commit;
     wire [3:0]   select_a;
     wire [4:0]   select_b;
     wire         select_enable;
@@ -146,7 +147,7 @@ module dpd_adapter #(
     wire         lane_b_update;
 
     wire         adapt_start;
-    wire [1:0]   lane_a_source;
+    wire         lane_a_first_coef;
     wire [1:0]   load_source;
     wire [3:0]   coef_select;
     wire         entry_wide;
@@ -164,6 +165,7 @@ module dpd_adapter #(
     wire         rcp_row0;
     wire         fit_capture;
     wire [2:0]   gram_write_lane;
+    wire         gram_hold;
     wire         gram_write_rcp;
     wire         diag_accumulate;
     wire         t_preload;
@@ -231,6 +233,7 @@ module dpd_adapter #(
         .side_from_target    (side_from_target),
         .side_lane           (side_lane),
         .select_shift        (select_shift),
+        .select_commit       (select_commit),
         .select_a            (select_a),
         .select_b            (select_b),
         .select_enable       (select_enable),
@@ -244,7 +247,7 @@ module dpd_adapter #(
         .lane_a_update       (lane_a_update),
         .lane_b_update       (lane_b_update),
         .adapt_start         (adapt_start),
-        .lane_a_source       (lane_a_source),
+        .lane_a_first_coef   (lane_a_first_coef),
         .load_source         (load_source),
         .coef_select         (coef_select),
         .entry_wide          (entry_wide),
@@ -262,6 +265,7 @@ module dpd_adapter #(
         .rcp_row0            (rcp_row0),
         .fit_capture         (fit_capture),
         .gram_write_lane     (gram_write_lane),
+        .gram_hold           (gram_hold),
         .gram_write_rcp      (gram_write_rcp),
         .diag_accumulate     (diag_accumulate),
         .t_preload           (t_preload),
@@ -464,6 +468,7 @@ module dpd_adapter #(
         .LANES (LANES)
     ) u_window (
         .clk              (window_clock),
+        .scan_en          (scan_en),
         .bas1_rdata       (bas1_rdata),
         .bas3_rdata       (bas3_rdata),
         .bas5_rdata       (bas5_rdata),
@@ -486,6 +491,7 @@ module dpd_adapter #(
         .side_from_target (side_from_target),
         .side_lane        (side_lane),
         .select_shift     (select_shift),
+        .select_commit    (select_commit),
         .select_a         (select_a),
         .select_b         (select_b),
         .select_enable    (select_enable),
@@ -588,7 +594,7 @@ module dpd_adapter #(
         .mdl_rdata           (mdl_rdata),
         .step                (step),
         .scale               (scale),
-        .lane_a_source       (lane_a_source),
+        .lane_a_first_coef   (lane_a_first_coef),
         .load_source         (load_source),
         .coef_select         (coef_select),
         .entry_wide          (entry_wide),
@@ -609,6 +615,7 @@ module dpd_adapter #(
         .rcp_row0            (rcp_row0),
         .fit_capture         (fit_capture),
         .gram_write_lane     (gram_write_lane),
+        .gram_hold           (gram_hold),
         .gram_write_rcp      (gram_write_rcp),
         .diag_accumulate     (diag_accumulate),
         .t_preload           (t_preload),

@@ -48,7 +48,7 @@ module dpd_basis (
         .product (square_im)
     );
 
-    // both squares are below 2^30, so the sum fits 32 bits unsigned
+    // each square is at most 2^30, so the sum fits 32 bits unsigned
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] magnitude_sum = square_re + square_im;
     /* verilator lint_on UNUSEDSIGNAL */

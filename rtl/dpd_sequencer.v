@@ -70,6 +70,7 @@ module dpd_sequencer #(
     output wire                side_from_target,
     output reg  [1:0]          side_lane,
     output reg                 select_shift,
+    output reg                 select_commit,
     output reg  [3:0]          select_a,
     output reg  [4:0]          select_b,
     output reg                 select_enable,
@@ -87,7 +88,7 @@ module dpd_sequencer #(
 
     // update unit
     output wire                adapt_start,
-    output reg  [1:0]          lane_a_source,
+    output reg                 lane_a_first_coef,
     output reg  [1:0]          load_source,
     output reg  [3:0]          coef_select,
     output reg                 entry_wide,
@@ -105,6 +106,7 @@ module dpd_sequencer #(
     output reg                 rcp_row0,
     output reg                 fit_capture,
     output reg  [2:0]          gram_write_lane,
+    output reg                 gram_hold,
     output reg                 gram_write_rcp,
     output reg                 diag_accumulate,
     output reg                 t_preload,
@@ -168,10 +170,12 @@ module dpd_sequencer #(
     localparam integer RCP_FIRST     = TARGET_GROUPS + 1;
     localparam integer RCP_LAST      = TARGET_GROUPS + 16;
 
-    // selection chain loads in slots 2 .. LANES+1, results leave in 6 .. LANES+5
-    localparam [10:0]  SELECT_END    = LANES + 2;
-    localparam [10:0]  WRITE_END     = LANES + 6;
-    localparam [8:0]   LANE_COUNT    = LANES;
+    // The selection chain loads in slots 2 .. LANES+1 and lane results leave
+    // in slots 6 .. LANES+5. Six lanes load in slots 0 .. 5 into a staged
+    // chain, copied at slot 6, and hold their last result for slot 11.
+    localparam integer STAGED        = (LANES > 5) ? 1 : 0;
+    localparam integer SELECT_START  = (LANES > 5) ? 0 : 2;
+    localparam integer WRITE_END     = LANES + 6;
 
     // ---------------------------------------------------------------
     // Command intake
@@ -511,21 +515,42 @@ module dpd_sequencer #(
     end
 
     // solve counters
+    wire       solve_start   = (phase == PHASE_GRAM || phase == PHASE_TARGET) & stream_end;
+    wire       row_over      = (offset == 5'd16);
+    wire [4:0] offset_next   = row_over ? 5'd0 : offset + 5'd1;
+    wire [3:0] row_next      = row_over ? row + 4'd1 : row;
+    wire [3:0] column_next   = row_next + offset_next[3:0];
+    wire [7:0] entry_base    = solve_dpd ? 8'd152 : 8'd136;
+
+    // The solve reads one Gram word a cycle; its address is formed a cycle
+    // ahead and registered, because the gram pair sits far from this unit.
+    reg  [7:0] solve_address;
+
     always @(posedge clk) begin
-        if ((phase == PHASE_GRAM && stream_end) || (phase == PHASE_TARGET && stream_end)) begin
+        if (solve_start) begin
+            solve_address <= (phase == PHASE_TARGET) ? 8'd152 : 8'd136;
+        end else if (offset_next == 5'd0) begin
+            solve_address <= entry_base + {4'd0, row_next};
+        end else if (offset_next == 5'd16) begin
+            solve_address <= 8'd168 + {4'd0, row_next};
+        end else if (column_next < row_next) begin
+            solve_address <= upper_address(column_next, row_next);
+        end else begin
+            solve_address <= upper_address(row_next, column_next);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (solve_start) begin
             sweep     <= 7'd1;
             row       <= 4'd0;
             offset    <= 5'd0;
             solve_dpd <= (phase == PHASE_TARGET);
         end else if (solve_rows) begin
-            if (offset == 5'd16) begin
-                offset <= 5'd0;
-                row    <= row + 4'd1;
-                if (row == 4'd15) begin
-                    sweep <= sweep + 7'd1;
-                end
-            end else begin
-                offset <= offset + 5'd1;
+            offset <= offset_next;
+            row    <= row_next;
+            if (row_over && row == 4'd15) begin
+                sweep <= sweep + 7'd1;
             end
         end else if (solve_tail) begin
             offset <= offset + 5'd1;
@@ -564,7 +589,10 @@ module dpd_sequencer #(
     reg  [4:0] entry_j;
     reg  [1:0] entry_kind;
 
-    wire select_slot = stream_reads & (slot >= 11'd2) & (slot < SELECT_END);
+    wire [10:0] select_start = SELECT_START[10:0];
+    wire [10:0] select_index = slot - select_start;
+    wire [10:0] lane_total   = LANES[10:0];
+    wire        select_slot  = stream_reads & (select_index < lane_total);
 
     always @(posedge clk) begin
         if (stream_start_gram) begin
@@ -800,8 +828,9 @@ module dpd_sequencer #(
     // lane results of the previous group
     wire [5:0]  write_group       = group - 6'd1;
     wire [2:0]  write_lane        = slot[2:0] - 3'd6;
-    wire [8:0]  write_entry       = {3'd0, write_group} * LANE_COUNT + {6'd0, write_lane};
-    wire        write_slot        = stream_run & (group != 6'd0) & (slot >= 11'd6) & (slot < WRITE_END) &
+    wire [10:0] write_end         = WRITE_END[10:0];
+    wire [8:0]  write_entry       = {3'd0, write_group} * lane_total[8:0] + {6'd0, write_lane};
+    wire        write_slot        = stream_run & (group != 6'd0) & (slot >= 11'd6) & (slot < write_end) &
                                     (write_entry < (stream_target ? 9'd16 : 9'd152));
 
     always @(*) begin
@@ -830,6 +859,8 @@ module dpd_sequencer #(
         side_load           = 1'b0;
         side_lane           = 2'd0;
         select_shift        = 1'b0;
+        select_commit       = 1'b0;
+        gram_hold           = 1'b0;
         select_a            = entry_i;
         select_b            = entry_j;
         select_enable       = 1'b0;
@@ -840,7 +871,7 @@ module dpd_sequencer #(
         lane_sub            = 1'b0;
         lane_a_update       = 1'b0;
         lane_b_update       = 1'b0;
-        lane_a_source       = 2'd0;
+        lane_a_first_coef   = 1'b0;
         load_source         = 2'd0;
         coef_select         = 4'd0;
         entry_wide          = 1'b0;
@@ -947,6 +978,12 @@ module dpd_sequencer #(
             side_load = 1'b1;
             side_lane = side_lane_line[3];
         end
+        if (STAGED == 1 && stream_reads && slot == 11'd6) begin
+            select_commit = 1'b1;
+        end
+        if (STAGED == 1 && stream_run && group != 6'd0 && slot == 11'd10) begin
+            gram_hold = 1'b1;
+        end
         if (select_slot) begin
             select_shift  = 1'b1;
             select_enable = (entry_kind != ENTRY_DONE) & term_enabled(entry_i) &
@@ -986,18 +1023,9 @@ module dpd_sequencer #(
             load_source   = 2'd1;
             lane_a_update = 1'b1;
             lane_b_update = 1'b1;
-            lane_a_source = 2'd0;
             if (solve_rows) begin
-                gram_ce = 1'b1;
-                if (offset == 5'd0) begin
-                    gram_addr = (solve_dpd ? 8'd152 : 8'd136) + {4'd0, row};
-                end else if (offset == 5'd16) begin
-                    gram_addr = 8'd168 + {4'd0, row};
-                end else if (solve_column < row) begin
-                    gram_addr = upper_address(solve_column, row);
-                end else begin
-                    gram_addr = upper_address(row, solve_column);
-                end
+                gram_ce   = 1'b1;
+                gram_addr = solve_address;
                 if (sweep == 7'd1 && row == 4'd0 && offset == 5'd0) begin
                     coef_clear = 1'b1;
                 end
@@ -1032,7 +1060,7 @@ module dpd_sequencer #(
         if (phase == PHASE_NORM) begin
             lane_a_update = 1'b1;
             lane_b_update = 1'b1;
-            lane_a_source = 2'd2;
+            lane_a_first_coef = 1'b1;
             if (count >= 11'd22 && count <= 11'd36) begin
                 coef_select = count[3:0] - 4'd5;
             end
@@ -1054,8 +1082,7 @@ module dpd_sequencer #(
 
         // inversion
         if (phase == PHASE_INVERT) begin
-            lane_a_update = 1'b1;
-            lane_a_source = 2'd1;
+            lane_b_update = 1'b1;
             lane_conj     = 1'b0;
             load_source   = next_first ? 2'd2 : 2'd3;
             if (window_product) begin

@@ -27,7 +27,7 @@ module dpd_update #(
     input  wire [15:0]             scale,
 
     // lane operand control
-    input  wire [1:0]              lane_a_source,
+    input  wire                    lane_a_first_coef,
     input  wire [1:0]              load_source,
     input  wire [3:0]              coef_select,
     input  wire                    entry_wide,
@@ -56,6 +56,9 @@ module dpd_update #(
 
     // Gram write data
     input  wire [2:0]              gram_write_lane,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire                    gram_hold,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire                    gram_write_rcp,
     input  wire                    diag_accumulate,
 
@@ -290,8 +293,20 @@ module dpd_update #(
         end
     end
 
-    wire [17:0] operand_re = coef_re[coef_select];
-    wire [17:0] operand_im = coef_im[coef_select];
+    // one-hot AND-OR read port
+    wire [15:0] coef_pick = 16'd1 << coef_select;
+    reg  [17:0] operand_re;
+    reg  [17:0] operand_im;
+    integer     pick;
+
+    always @(*) begin
+        operand_re = 18'd0;
+        operand_im = 18'd0;
+        for (pick = 0; pick < 16; pick = pick + 1) begin
+            operand_re = operand_re | ({18{coef_pick[pick]}} & coef_re[pick]);
+            operand_im = operand_im | ({18{coef_pick[pick]}} & coef_im[pick]);
+        end
+    end
 
     assign coef_operand = {operand_im, operand_re};
 
@@ -301,28 +316,9 @@ module dpd_update #(
     reg  [31:0] target_next;
     reg  [31:0] target_now;
 
-    reg  [17:0] select_a_re;
-    reg  [17:0] select_a_im;
-
-    always @(*) begin
-        case (lane_a_source)
-            2'd0: begin
-                select_a_re = narrow_re;
-                select_a_im = narrow_im;
-            end
-            2'd1: begin
-                select_a_re = operand_re;
-                select_a_im = operand_im;
-            end
-            default: begin
-                select_a_re = coef_re[0];
-                select_a_im = coef_im[0];
-            end
-        endcase
-    end
-
-    assign lane_a_re = select_a_re;
-    assign lane_a_im = select_a_im;
+    // Gram entry in the solves, a(0) in the normalization
+    assign lane_a_re = lane_a_first_coef ? coef_re[0] : narrow_re;
+    assign lane_a_im = lane_a_first_coef ? coef_im[0] : narrow_im;
     assign lane_b_re = operand_re;
     assign lane_b_im = operand_im;
 
@@ -563,9 +559,9 @@ module dpd_update #(
         .WIDTH_A (37),
         .WIDTH_B (20)
     ) u_mult_re (
-        .clk (clk),
-        .a   (operand_a_re),
-        .b   (operand_b_re),
+        .clk     (clk),
+        .a       (operand_a_re),
+        .b       (operand_b_re),
         .product (product_re)
     );
 
@@ -573,9 +569,9 @@ module dpd_update #(
         .WIDTH_A (37),
         .WIDTH_B (20)
     ) u_mult_im (
-        .clk (clk),
-        .a   (operand_a_im),
-        .b   (operand_b_im),
+        .clk     (clk),
+        .a       (operand_a_im),
+        .b       (operand_b_im),
         .product (product_im)
     );
 
@@ -660,10 +656,10 @@ module dpd_update #(
         shifted_product_im <= clamp25(product_im >>> stage_shift[3]);
     end
 
-    // round stage
-    // scale factors need 23 bits of the real part, every other use 18
+    // round stage; the scale factors need 23 bits of the real part, every other use 18
     wire [22:0] rounded_re = shifted_product_re[23:1] + {22'd0, shifted_product_re[0]};
     wire [17:0] rounded_im = shifted_product_im[18:1] + {17'd0, shifted_product_im[0]};
+
     // clamp decided on the unrounded value, beside the rounding carry
     wire high_re = (shifted_product_re >= 25'sd262143);
     wire high_im = (shifted_product_im >= 25'sd262143);
@@ -856,8 +852,31 @@ module dpd_update #(
     // ---------------------------------------------------------------
     // Gram write word
     // ---------------------------------------------------------------
-    wire [39:0] write_lane_re = acc_re[40*gram_write_lane +: 40];
-    wire [39:0] write_lane_im = acc_im[40*gram_write_lane +: 40];
+    wire [39:0] lane_result_re = acc_re[40*gram_write_lane +: 40];
+    wire [39:0] lane_result_im = acc_im[40*gram_write_lane +: 40];
+    wire [39:0] write_lane_re;
+    wire [39:0] write_lane_im;
+
+    // the sixth lane's result is overwritten before its write slot, so it is held
+    localparam integer LAST_LANE = LANES - 1;
+
+    generate
+        if (LANES > 5) begin : g_hold
+            reg  [79:0] held_result;
+
+            always @(posedge clk) begin
+                if (gram_hold) begin
+                    held_result <= {acc_im[40*(LANES-1) +: 40], acc_re[40*(LANES-1) +: 40]};
+                end
+            end
+
+            assign write_lane_re = (gram_write_lane == LAST_LANE[2:0]) ? held_result[39:0]  : lane_result_re;
+            assign write_lane_im = (gram_write_lane == LAST_LANE[2:0]) ? held_result[79:40] : lane_result_im;
+        end else begin : g_direct
+            assign write_lane_re = lane_result_re;
+            assign write_lane_im = lane_result_im;
+        end
+    endgenerate
 
     assign gram_wdata = gram_write_rcp ? {103'd0, reciprocal_word} : {48'd0, write_lane_im, write_lane_re};
 

@@ -7,6 +7,7 @@ module dpd_window #(
     parameter LANES = 4
 ) (
     input  wire                    clk,
+    input  wire                    scan_en,
 
     // basis words and side streams
     input  wire [127:0]            bas1_rdata,
@@ -39,6 +40,9 @@ module dpd_window #(
 
     // per-lane entry selection
     input  wire                    select_shift,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire                    select_commit,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [3:0]              select_a,
     input  wire [4:0]              select_b,
     input  wire                    select_enable,
@@ -81,6 +85,16 @@ module dpd_window #(
 
     wire chain_shift = stream_shift | basis_shift | history_shift;
 
+    // term registers run on their own gated clock, so they need no hold path
+    wire term_clock;
+
+    dpd_clock_gate u_gate_terms (
+        .clk     (clk),
+        .enable  (chain_shift | history_preload),
+        .scan_en (scan_en),
+        .gclk    (term_clock)
+    );
+
     genvar order;
     generate
         for (order = 0; order < 4; order = order + 1) begin : g_order
@@ -91,7 +105,9 @@ module dpd_window #(
             reg  [31:0]  tap2;
             reg  [31:0]  tap3;
 
-            always @(posedge clk) begin
+            // tap3 takes a stale value at the preload; the inversion reads it
+            // only after the first history shift has refilled it
+            always @(posedge term_clock) begin
                 if (history_preload) begin
                     tap0 <= word[127:96];
                     tap1 <= word[63:32];
@@ -99,21 +115,17 @@ module dpd_window #(
                 end else begin
                     if (basis_shift) begin
                         tap0 <= order_psi[order];
-                    end else if (stream_shift | history_shift) begin
+                    end else begin
                         tap0 <= lane_sample;
                     end
                     if (history_shift) begin
                         tap1 <= order_psi[order];
-                    end else if (chain_shift) begin
+                    end else begin
                         tap1 <= tap0;
                     end
-                    if (chain_shift) begin
-                        tap2 <= tap1;
-                    end
+                    tap2 <= tap1;
                 end
-                if (chain_shift) begin
-                    tap3 <= tap2;
-                end
+                tap3 <= tap2;
             end
 
             assign term[4*order]     = tap0;
@@ -171,34 +183,86 @@ module dpd_window #(
         end
     endgenerate
 
+    // With six lanes the chain cannot be loaded in the gap between two
+    // groups, so it is loaded early and copied into the active selects.
+    wire [3:0] active_a      [0:LANES-1];
+    wire [4:0] active_b      [0:LANES-1];
+    wire       active_enable [0:LANES-1];
+
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_active
+            if (LANES > 5) begin : g_staged
+                reg [3:0] use_a;
+                reg [4:0] use_b;
+                reg       use_enable;
+
+                always @(posedge clk) begin
+                    if (select_commit) begin
+                        use_a      <= chain_a[lane];
+                        use_b      <= chain_b[lane];
+                        use_enable <= chain_enable[lane];
+                    end
+                end
+
+                assign active_a[lane]      = use_a;
+                assign active_b[lane]      = use_b;
+                assign active_enable[lane] = use_enable;
+            end else begin : g_direct
+                assign active_a[lane]      = chain_a[lane];
+                assign active_b[lane]      = chain_b[lane];
+                assign active_enable[lane] = chain_enable[lane];
+            end
+        end
+    endgenerate
+
     // ---------------------------------------------------------------
     // Operand multiplexers
     // ---------------------------------------------------------------
+    // Each operand is an AND-OR of one-hot selected terms, which maps to
+    // fewer and shallower cells than a binary multiplexer tree.
+    wire [511:0] term_bus;
+
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_term_bus
+            assign term_bus[32*lane +: 32] = term[lane];
+        end
+    endgenerate
+
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_operand
-            wire [31:0] value_a = term[chain_a[lane]];
+            wire [16:0] pick_b = 17'd1 << active_b[lane];
+            reg  [31:0] value_a;
             reg  [31:0] value_b;
+            integer     index_b;
 
-            // only lane 0 takes the generator and t during the inversion
+            always @(*) begin
+                value_b = {32{pick_b[16]}} & side;
+                for (index_b = 0; index_b < 16; index_b = index_b + 1) begin
+                    value_b = value_b | ({32{pick_b[index_b]}} & term_bus[32*index_b +: 32]);
+                end
+            end
+
+            // only lane 0 takes the generator and t, as its a operand, during the inversion
             if (lane == 0) begin : g_inversion
-                wire [4:0] code_b = inversion ? inversion_select : chain_b[0];
+                wire [4:0]  code_a = inversion ? inversion_select : {1'b0, active_a[0]};
+                wire [20:0] pick_a = 21'd1 << code_a;
+                integer     index_a;
 
                 always @(*) begin
-                    case (code_b)
-                        5'd16:   value_b = side;
-                        5'd17:   value_b = sample_t;
-                        5'd18:   value_b = psi3_early;
-                        5'd19:   value_b = psi5_early;
-                        5'd20:   value_b = psi7_aligned;
-                        default: value_b = term[code_b[3:0]];
-                    endcase
+                    value_a = ({32{pick_a[17]}} & sample_t) | ({32{pick_a[18]}} & psi3_early) |
+                              ({32{pick_a[19]}} & psi5_early) | ({32{pick_a[20]}} & psi7_aligned);
+                    for (index_a = 0; index_a < 16; index_a = index_a + 1) begin
+                        value_a = value_a | ({32{pick_a[index_a]}} & term_bus[32*index_a +: 32]);
+                    end
                 end
             end else begin : g_stream
+                wire [15:0] pick_a = 16'd1 << active_a[lane];
+                integer     index_a;
+
                 always @(*) begin
-                    if (chain_b[lane][4]) begin
-                        value_b = side;
-                    end else begin
-                        value_b = term[chain_b[lane][3:0]];
+                    value_a = 32'd0;
+                    for (index_a = 0; index_a < 16; index_a = index_a + 1) begin
+                        value_a = value_a | ({32{pick_a[index_a]}} & term_bus[32*index_a +: 32]);
                     end
                 end
             end
@@ -207,7 +271,7 @@ module dpd_window #(
             assign lane_a_im[18*lane +: 18] = {{2{value_a[31]}}, value_a[31:16]};
             assign lane_b_re[18*lane +: 18] = {{2{value_b[15]}}, value_b[15:0]};
             assign lane_b_im[18*lane +: 18] = {{2{value_b[31]}}, value_b[31:16]};
-            assign lane_add[lane]           = lane_valid & chain_enable[lane];
+            assign lane_add[lane]           = lane_valid & active_enable[lane];
         end
     endgenerate
 

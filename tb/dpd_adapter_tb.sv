@@ -73,8 +73,8 @@ module dpd_adapter_tb;
   wire  [63:0] coef_data;
   logic        scan_en      = 1'b0;
   logic        scan_mode    = 1'b0;
-  logic [19:0] scan_in      = '0;
-  wire  [19:0] scan_out;
+  logic [31:0] scan_in      = '0;
+  wire  [31:0] scan_out;
 
   dpd_adapter dut (
     .clk_core     (clk_core),
@@ -169,7 +169,7 @@ module dpd_adapter_tb;
 
   logic [63:0] vectors [VECTOR_WORDS];
 
-  int          adapt_total = 0;
+  int          adapt_total    = 0;
   int          command_first  [MAX_ADAPT];
   int          command_count  [MAX_ADAPT];
   int          sample_first   [MAX_ADAPT];
@@ -306,17 +306,17 @@ module dpd_adapter_tb;
   // ---------------------------------------------------------------
 
   task automatic load_vectors(input string case_name);
-    string      path;
-    int         handle;
-    int         position;
-    staging_t   staging;
-    bit         error_flag;
-    bit         record_valid;
-    logic [3:0] record_chain;
-    int         record_length;
-    int         record_delay;
-    bit         complete;
-    int         source;
+    string       path;
+    int          handle;
+    int          position;
+    staging_t    staging;
+    bit          error_flag;
+    bit          record_valid;
+    logic [3:0]  record_chain;
+    int          record_length;
+    int          record_delay;
+    bit          complete;
+    int          source;
     logic [63:0] header;
     logic [63:0] status;
     logic [31:0] word;
@@ -733,28 +733,26 @@ module dpd_adapter_tb;
   function automatic void on_coefficient(input logic [63:0] word, input longint cycle_now);
     longint relative;
     longint due;
+    string  name;
     if (!active) begin
       fail($sformatf("coefficient word %016x accepted in cycle %0d with no adaptation running", word, cycle_now));
       return;
     end
     relative = cycle_now - adapt_edge;
     due      = start_out + word_index + stalls;
+    name     = active_file >= 0 ? $sformatf("adaptation %0d", active_file) : "request without a block";
     if (word != active_expect[word_index])
-      fail($sformatf("adaptation %0d word %0d is %016x, expected %016x (differing bits %016x)", active_file,
-                     word_index, word, active_expect[word_index], word ^ active_expect[word_index]));
+      fail($sformatf("%s word %0d is %016x, expected %016x (differing bits %016x)", name, word_index, word,
+                     active_expect[word_index], word ^ active_expect[word_index]));
     if (word_index == active_words - 1 && relative != active_cycles + stalls)
-      fail($sformatf("adaptation %0d took %0d cycles, expected %0d (model %0d, %0d stall cycles)",
-                     active_file, relative, active_cycles + stalls, active_cycles, stalls));
+      fail($sformatf("%s took %0d cycles, expected %0d (model %0d, %0d stall cycles)", name, relative,
+                     active_cycles + stalls, active_cycles, stalls));
     if (relative != due)
-      fail($sformatf("adaptation %0d word %0d accepted in cycle %0d, due in cycle %0d", active_file,
-                     word_index, relative, due));
+      fail($sformatf("%s word %0d accepted in cycle %0d, due in cycle %0d", name, word_index, relative, due));
     word_index++;
     if (word_index == active_words) begin
-      if (active_file >= 0)
-        $display("adaptation %0d: chain %0d, %0d words, %0d cycles (model %0d, %0d stall cycles)",
-                 active_file, word[63:60], active_words, relative, active_cycles, stalls);
-      else
-        $display("request without a block: chain %0d, status word alone in %0d cycles", word[63:60], relative);
+      $display("%s: chain %0d, %0d words, %0d cycles (model %0d, %0d stall cycles)", name, word[63:60],
+               active_words, relative, active_cycles, stalls);
       if (active_file >= 0 && stalls == 0)
         measured[active_file] = relative > measured[active_file] ? relative : measured[active_file];
       active           = 1'b0;
@@ -1225,6 +1223,43 @@ module dpd_adapter_tb;
     $display("FIGURE model_cycles %0d", model_cycles[longest]);
   endtask
 
+  // One word, then a request without a block, whose status word shows
+  // whether that word alone was dropped.
+  task automatic judge_word(input logic [31:0] word);
+    cmd_put(word);
+    request_no_block();
+  endtask
+
+  task automatic field_limits();
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      judge_word(set_block_word(10'(1022 - (1 << bit_index)), 10'(1 << bit_index)));
+      judge_word(set_block_word(10'(1021 - (1 << bit_index)), 10'(1 << bit_index)));
+    end
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      judge_word(set_block_word(10'(63 - (1 << bit_index)), 10'd0));
+      judge_word(set_block_word(10'(64 | (1 << bit_index)), 10'd0));
+    end
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      judge_word(set_step_word(16'h8000 | 16'(1 << bit_index)));
+      judge_word(set_step_word(16'(1 << bit_index)));
+      judge_word(set_scale_word(16'h8000 | 16'(1 << bit_index)));
+    end
+    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+      judge_word(set_scale_word(16'h3fff & ~16'(1 << bit_index)));
+      judge_word(set_scale_word(16'h4000 | 16'(1 << bit_index)));
+    end
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      judge_word({OP_SET_MODEL, 14'd0, 6'(1 << bit_index), 4'd0, 4'(bit_index)});
+      judge_word({OP_SET_MODEL, 14'd0, 6'd0, 4'(1 << (bit_index % 4)), 4'(bit_index)});
+      judge_word({OP_SET_MODEL, 14'd0, 6'(1 << bit_index), 4'(1 << (bit_index % 4)), 4'(bit_index)});
+    end
+    for (int opcode = 0; opcode < 16; opcode++)
+      if (opcode < 1 || (opcode > 4 && opcode != 8 && opcode != 9))
+        judge_word({4'(opcode), 28'h00_8000});
+    judge_word(set_step_word(16'h8000));
+    judge_word(set_scale_word(16'h8000));
+  endtask
+
   // rejected words and boundary values between adaptations
   task automatic run_rejects();
     logic [31:0] rejected [16];
@@ -1251,6 +1286,11 @@ module dpd_adapter_tb;
     boundary[3]  = set_step_word(16'h0001);
     boundary[4]  = set_scale_word(16'h4000);
     boundary[5]  = {OP_SET_MODEL, 14'h3fff, 6'd63, 4'd15, 2'd0, 2'd0};
+
+
+    // every field just inside and just outside its range, each word answered alone
+    field_limits();
+
     for (int adaptation = 0; adaptation < adapt_total; adaptation++) begin
       for (int index = 0; index < 3 && adaptation % 2 == 0; index++)
         cmd_put(rejected[(3 * adaptation + index) % 16]);
@@ -1574,9 +1614,7 @@ module dpd_adapter_tb;
   endtask
 
   task automatic run_sample_sweep(input int reference);
-    staging_t work;
-    int       target;
-    work = working[reference];
+    int target;
     for (int cycles = 1; cycles <= 4; cycles++) begin
       for (int step = 0; step < 4; step++) begin
         restore_setup(reference);
