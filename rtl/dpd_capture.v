@@ -31,14 +31,22 @@ module dpd_capture (
 );
 
     // Flush handshake. A flush is one four-phase cycle of core_flush and
-    // flush_ack (a plain echo of the synchronized request), so the cycle is
-    // in progress while either is high and is never cut short. The core half
-    // stops popping and clears its read pointer at a core reset or at a
-    // sample reset seen in the core domain, starts a cycle once that reset
-    // has ended and no cycle is in progress, and pops again one cycle after
-    // the cycle has ended. The sample half clears its write pointer while it
-    // sees the request and, after its own reset, stays flushed until it has
-    // seen one, so neither pointer moves while the other half reads it.
+    // flush_ack. The core half stops popping and clears its read pointer at a
+    // core reset or at a sample reset seen in the core domain, starts a cycle
+    // once that reset has ended and no cycle is in progress, and pops again one
+    // cycle after the cycle has ended. The sample half clears its write pointer
+    // while it sees the request and, after its own reset, stays flushed until
+    // it has acknowledged a request, so neither pointer moves while the other
+    // half reads it.
+    //
+    // Both halves must count the same cycle for a sample reset, or a second
+    // flush would discard pairs accepted after the first. The sample half
+    // acknowledges no request during its reset or in the cycle after it, and
+    // does not count a request it acknowledged before the reset. The core half
+    // keeps the restart until an acknowledgement arrives after the reset has
+    // ended. Because clk_sample is the slower clock, an acknowledgement sent
+    // before the reset reaches the core before the end of the reset does, and
+    // one sent after it reaches the core later.
 
     wire [3:0] read_gray_synced;
     wire [3:0] write_gray_synced;
@@ -72,11 +80,16 @@ module dpd_capture (
     // ---------------------------------------------------------------
     reg flush_pending;
     reg flush_sample;
+    reg reset_tail;
+
+    wire acknowledge  = core_flush_synced & ~flush_ack;
+    wire pending_next = port_reset_sample | reset_tail | (flush_pending & ~acknowledge);
 
     always @(posedge clk_sample) begin
-        flush_pending <= logic_reset_sample | (flush_pending & ~core_flush_synced);
-        flush_ack     <= core_flush_synced;
-        flush_sample  <= logic_reset_sample | core_flush_synced | flush_pending;
+        reset_tail    <= logic_reset_sample;
+        flush_pending <= pending_next;
+        flush_ack     <= core_flush_synced & (flush_ack | ~pending_next);
+        flush_sample  <= port_reset_sample | core_flush_synced | pending_next;
     end
 
     // ---------------------------------------------------------------
@@ -140,6 +153,7 @@ module dpd_capture (
 
     wire flush_start   = logic_reset_core | sample_reset_core;
     wire start_request = core_restart & ~core_flush & ~flush_ack_synced & ~sample_reset_core;
+    wire covered       = core_flush & flush_ack_synced & ~flush_start;
     wire core_busy     = flush_start | core_restart | core_flush | flush_ack_synced;
 
     // In simulation an unknown request at power-up takes the else branch.
@@ -156,7 +170,7 @@ module dpd_capture (
     end
 
     always @(posedge clk_core) begin
-        core_restart <= flush_start | (core_restart & ~start_request);
+        core_restart <= flush_start | (core_restart & ~covered);
         core_idle    <= ~core_busy;
     end
 

@@ -28,6 +28,10 @@ module dpd_adapter_tb;
   localparam int          CAP_WAIT_LIMIT = 64;
   localparam longint      WAIT_LIMIT     = 200000;
 
+  // A pair leaves the FIFO within 16 clk_core cycles of its transfer, so a
+  // block whose last pair has been sent is written well inside this limit.
+  localparam int          STORE_LIMIT    = 32;
+
   localparam logic [3:0]  OP_SET_MODEL   = 4'h1;
   localparam logic [3:0]  OP_SET_STEP    = 4'h2;
   localparam logic [3:0]  OP_SET_BLOCK   = 4'h3;
@@ -1004,6 +1008,20 @@ module dpd_adapter_tb;
     end
   endtask
 
+  // Once cap_ready is high after the fifth edge of a sample reset's release, the
+  // flush has ended and the core side has seen the reset, so a CAPTURE accepted
+  // from here on is never abandoned with it.
+  task automatic wait_capture_reopen();
+    longint start;
+    start = sample_cycle;
+    do begin
+      @(negedge clk_sample);
+      if (sample_cycle - start > CAP_WAIT_LIMIT)
+        fail($sformatf("cap_ready not open %0d clk_sample cycles after the sample reset", CAP_WAIT_LIMIT));
+    end while (!(cap_ready && sample_cycle > sample_close_last));
+    sample_race_end = core_cycle;
+  endtask
+
   // nothing left in flight, so that a CAPTURE sees only the samples sent after it
   task automatic wait_stream_idle();
     longint start;
@@ -1045,6 +1063,25 @@ module dpd_adapter_tb;
   task automatic run_file(input int adaptation);
     send_commands(adaptation);
     request(adaptation);
+  endtask
+
+  // every pair of the armed block sent, then an ADAPT that only the capture could hold
+  task automatic request_stored(input int adaptation);
+    int     target;
+    longint start;
+    wait_samples(capture_needed);
+    target = done_count + 1;
+    expect_file(adaptation);
+    cmd_offer(ADAPT_WORD);
+    start = core_cycle;
+    while (!active && done_count < target) begin
+      @(negedge clk_core);
+      if (core_cycle - start > STORE_LIMIT)
+        fail($sformatf("ADAPT held %0d clk_core cycles after the last of %0d pairs sent after the CAPTURE handshake",
+                       core_cycle - start, capture_needed));
+    end
+    wait_done(target);
+    wait_cmd_idle();
   endtask
 
   task automatic request_no_block();
@@ -1614,7 +1651,9 @@ module dpd_adapter_tb;
   endtask
 
   task automatic run_sample_sweep(input int reference);
-    int target;
+    staging_t work;
+    int       target;
+    work = working[reference];
     for (int cycles = 1; cycles <= 4; cycles++) begin
       for (int step = 0; step < 4; step++) begin
         restore_setup(reference);
@@ -1646,6 +1685,37 @@ module dpd_adapter_tb;
           request(reference);
         end
       end
+    end
+
+    // a second sample reset released at each point of the flush that the first one started
+    for (int step = 0; step < 40; step++) begin
+      pulse_sample_reset(2, 0.35);
+      wait_core(8 + step / 4);
+      pulse_sample_reset(1, 0.1 + 0.25 * (step % 4));
+      push_junk(12);
+      if (step % 4 == 3) begin
+        restore_setup(reference);
+        request(reference);
+      end
+      else
+        wait_stream_idle();
+    end
+
+    // the second release swept from the first release to past the end of its flush,
+    // then a CAPTURE once cap_ready has reopened and the block after its handshake
+    cmd_put(set_block_word(work.length, work.delay));
+    cmd_put(set_model_word(work));
+    cmd_put(set_step_word(work.step));
+    cmd_put(set_scale_word(work.scale));
+    for (int step = 0; step < 112; step++) begin
+      pulse_sample_reset(2, 0.35);
+      wait_core(step / 4);
+      pulse_sample_reset(1, 0.1 + 0.25 * (step % 4));
+      wait_capture_reopen();
+      pending_capture_source = block_source[reference];
+      cmd_put(capture_word(block_chain[reference]));
+      push_block(block_source[reference]);
+      request_stored(reference);
     end
   endtask
 
