@@ -91,8 +91,26 @@ module dpd_lane (
     wire signed [36:0] low_2_extended = {{9{partial_low_2[27]}}, partial_low_2};
     wire signed [36:0] low_3_extended = {{9{partial_low_3[27]}}, partial_low_3};
 
-    wire signed [36:0] real_sum      = high_1_aligned + low_1_extended + high_3_aligned + low_3_extended;
-    wire signed [36:0] imaginary_sum = high_1_aligned + low_1_extended + high_2_aligned + low_2_extended;
+    // Two carry-save levels reduce each part to two addends, so a single
+    // carry chain closes the stage.
+    function [73:0] carry_save;
+        input [36:0] first;
+        input [36:0] second;
+        input [36:0] third;
+        reg   [35:0] majority;
+        begin
+            majority   = (first[35:0] & second[35:0]) | (first[35:0] & third[35:0]) | (second[35:0] & third[35:0]);
+            carry_save = {majority, 1'b0, first ^ second ^ third};
+        end
+    endfunction
+
+    wire [73:0] real_level_1      = carry_save(high_1_aligned, low_1_extended, high_3_aligned);
+    wire [73:0] real_level_2      = carry_save(real_level_1[36:0], real_level_1[73:37], low_3_extended);
+    wire [73:0] imaginary_level_1 = carry_save(high_1_aligned, low_1_extended, high_2_aligned);
+    wire [73:0] imaginary_level_2 = carry_save(imaginary_level_1[36:0], imaginary_level_1[73:37], low_2_extended);
+
+    wire signed [36:0] real_sum      = real_level_2[36:0] + real_level_2[73:37];
+    wire signed [36:0] imaginary_sum = imaginary_level_2[36:0] + imaginary_level_2[73:37];
 
     always @(posedge clk) begin
         prod_re <= real_sum;
@@ -114,12 +132,6 @@ module dpd_lane (
     reg               sub_d1;
     reg               sub_d2;
     reg               sub_d3;
-    reg signed [39:0] load_re_d1;
-    reg signed [39:0] load_re_d2;
-    reg signed [39:0] load_re_d3;
-    reg signed [39:0] load_im_d1;
-    reg signed [39:0] load_im_d2;
-    reg signed [39:0] load_im_d3;
 
     always @(posedge clk) begin
         shift_d1   <= shift;
@@ -134,12 +146,6 @@ module dpd_lane (
         sub_d1     <= sub;
         sub_d2     <= sub_d1;
         sub_d3     <= sub_d2;
-        load_re_d1 <= load_re;
-        load_re_d2 <= load_re_d1;
-        load_re_d3 <= load_re_d2;
-        load_im_d1 <= load_im;
-        load_im_d2 <= load_im_d1;
-        load_im_d3 <= load_im_d2;
     end
 
     // ---------------------------------------------------------------
@@ -155,8 +161,9 @@ module dpd_lane (
     wire               use_product = add_d3 | sub_d3;
     wire signed [39:0] addend_re   = use_product ? (negate ? ~shifted_re : shifted_re) : 40'sd0;
     wire signed [39:0] addend_im   = use_product ? (negate ? ~shifted_im : shifted_im) : 40'sd0;
-    wire signed [39:0] base_re     = load_d3 ? load_re_d3 : acc_re;
-    wire signed [39:0] base_im     = load_d3 ? load_im_d3 : acc_im;
+    // load values arrive with the product, three cycles after load
+    wire signed [39:0] base_re     = load_d3 ? load_re : acc_re;
+    wire signed [39:0] base_im     = load_d3 ? load_im : acc_im;
     wire signed [39:0] carry       = {39'd0, negate};
 
     always @(posedge clk) begin

@@ -344,15 +344,32 @@ module dpd_sequencer #(
         end
     endfunction
 
-    // words of four samples covering n = -3 .. N-1
-    wire [10:0] block_span_words = {1'b0, length} + 11'd6;
-    wire [10:0] last_sample      = {1'b0, length} + 11'd2;
-    wire [10:0] last_slot        = {1'b0, length} + 11'd3;
+    // block bounds, registered with the working configuration
+    reg  [10:0] last_sample;
+    reg  [10:0] last_slot;
+    reg  [10:0] last_index;
+    reg  [10:0] basis_total;
+    reg  [10:0] basis_last;
+    reg  [10:0] gram_first;
+    reg  [1:0]  block_shift;
+
+    always @(posedge clk) begin
+        if (decode_adapt) begin
+            last_sample <= {1'b0, block_length} + 11'd2;
+            last_slot   <= {1'b0, block_length} + 11'd3;
+            last_index  <= {1'b0, block_length} - 11'd1;
+            basis_total <= ({1'b0, block_length} + 11'd6) & 11'h7fc;
+            basis_last  <= {1'b0, block_length} + 11'd31;
+            gram_first  <= {1'b0, block_length} + 11'd29;
+            block_shift <= (block_length > 10'd512) ? 2'd2 : (block_length > 10'd256) ? 2'd1 : 2'd0;
+        end
+    end
 
     // ---------------------------------------------------------------
     // Phase register and counters
     // ---------------------------------------------------------------
     reg  [3:0]  phase;
+    reg         inverting;
     reg  [10:0] count;
 
     reg         stream_run;
@@ -379,7 +396,7 @@ module dpd_sequencer #(
     assign coef_valid = coef_valid_q & ~port_reset;
 
     assign lane_shift = (phase == PHASE_GRAM || phase == PHASE_TARGET) ?
-                        ((length > 10'd512) ? 2'd2 : (length > 10'd256) ? 2'd1 : 2'd0) : 2'd0;
+                        block_shift : 2'd0;
 
     wire output_handshake = coef_valid & coef_ready;
     wire status_handshake = output_handshake & out_status;
@@ -389,8 +406,8 @@ module dpd_sequencer #(
                            (phase == PHASE_INVERT) | (phase == PHASE_DPD);
     assign basis_enable  = (phase == PHASE_SETUP) | (phase == PHASE_BASIS) | (phase == PHASE_INVERT);
     assign window_enable = basis_enable | lanes_enable;
-    assign basis_from_t  = (phase == PHASE_INVERT);
-    assign inversion     = (phase == PHASE_INVERT);
+    assign basis_from_t  = inverting;
+    assign inversion     = inverting;
     assign side_from_target = stream_target;
 
     // stream: one pass over the block per group, started two cycles early
@@ -413,13 +430,25 @@ module dpd_sequencer #(
     wire        final_sample   = ~prologue & (sample == {1'b0, length});
     wire        inversion_end  = (phase == PHASE_INVERT) & final_sample & (step_cycle == 5'd1);
 
-    wire        basis_end      = (phase == PHASE_BASIS) & (count == last_sample + 11'd29);
+    wire        basis_end      = (phase == PHASE_BASIS) & (count == basis_last);
     wire        setup_end      = (phase == PHASE_SETUP) & (count == 11'd15);
     wire        norm_end       = (phase == PHASE_NORM) & (count == 11'd47);
 
-    wire        last_coefficient = output_handshake & (out_index == 5'd15) & ~out_status;
+    assign status_load = (setup_end & no_block) | (norm_end & fit_rejected);
 
-    assign status_load = (setup_end & no_block) | (norm_end & fit_rejected) | last_coefficient;
+    // copy of the inversion phase for the wide operand selects
+    always @(posedge clk) begin
+        if (decode_adapt) begin
+            inverting <= 1'b0;
+        end else if (norm_end) begin
+            inverting <= ~fit_rejected;
+        end else if (inversion_end) begin
+            inverting <= 1'b0;
+        end
+        if (reset) begin
+            inverting <= 1'b0;
+        end
+    end
 
     always @(posedge clk) begin
         if (phase != PHASE_IDLE) begin
@@ -473,14 +502,17 @@ module dpd_sequencer #(
                     end
                 end
                 PHASE_OUTPUT: begin
-                    if (status_handshake) begin
-                        phase <= PHASE_IDLE;
-                    end
+                    // closed by the status handshake below
                 end
                 default: begin
                     phase <= PHASE_IDLE;
                 end
             endcase
+        end
+
+        // the status handshake closes the output phase, last for timing
+        if (status_handshake) begin
+            phase <= PHASE_IDLE;
         end
 
         if (reset) begin
@@ -489,9 +521,9 @@ module dpd_sequencer #(
     end
 
     // stream counters
-    wire stream_start_gram   = (phase == PHASE_BASIS) & (count == last_sample + 11'd27);
+    wire stream_start_gram   = (phase == PHASE_BASIS) & (count == gram_first);
     wire stream_start_target = (phase == PHASE_INVERT) & real_sample & last_iteration &
-                               (sample == {1'b0, length} - 11'd1) & (step_cycle == 5'd16);
+                               (sample == last_index) & (step_cycle == 5'd16);
 
     always @(posedge clk) begin
         if (stream_start_gram | stream_start_target) begin
@@ -759,50 +791,13 @@ module dpd_sequencer #(
     // ---------------------------------------------------------------
     // Products of the window fill the slots the generator leaves free:
     // cycles 11..16 feed the next step, 1..4, 6 and 8 the current one.
-    reg         window_product;
-    reg  [3:0]  product_number;
-    reg         product_first;
-
-    always @(*) begin
-        window_product = 1'b0;
-        product_number = 4'd0;
-        product_first  = (iteration == 4'd1);
-        if (step_cycle >= 5'd11) begin
-            window_product = 1'b1;
-            product_number = step_cycle[3:0] - 4'd11;
-            product_first  = next_first;
-        end else if (step_cycle >= 5'd1 && step_cycle <= 5'd4) begin
-            window_product = ~prologue;
-            product_number = step_cycle[3:0] + 4'd5;
-        end else if (step_cycle == 5'd6) begin
-            window_product = ~prologue;
-            product_number = 4'd10;
-        end else if (step_cycle == 5'd8) begin
-            window_product = ~prologue;
-            product_number = 4'd11;
-        end
-    end
-
-    wire [1:0] product_order = product_number[1:0];
-    wire [1:0] product_which = product_number[3:2];
-    reg  [1:0] product_tap;
-    reg  [1:0] product_delay;
-
-    always @(*) begin
-        if (product_first) begin
-            product_tap   = product_which;
-            product_delay = (product_which == 2'd0) ? 2'd0 : product_which + 2'd1;
-        end else begin
-            product_tap   = product_which + 2'd1;
-            product_delay = product_which + 2'd1;
-        end
-    end
-
-    wire [1:0]  generator_order = (step_cycle == 5'd0) ? 2'd0 : (step_cycle == 5'd5) ? 2'd1 :
-                                  (step_cycle == 5'd7) ? 2'd2 : 2'd3;
+    // The operand selects of these products are decoded a cycle ahead,
+    // further down.
+    wire        window_product    = (step_cycle >= 5'd11) |
+                                    (~prologue & (((step_cycle >= 5'd1) & (step_cycle <= 5'd4)) |
+                                                  (step_cycle == 5'd6) | (step_cycle == 5'd8)));
     wire        generator_product = (step_cycle == 5'd0) | (step_cycle == 5'd5) |
                                     (step_cycle == 5'd7) | (step_cycle == 5'd9);
-    wire [1:0]  generator_delay = (iteration == 4'd1) ? 2'd1 : 2'd0;
 
     wire [9:0]  next_index  = sample[9:0] + 10'd4;
     wire [9:0]  tgt_index   = sample[9:0] + 10'd2;
@@ -813,11 +808,9 @@ module dpd_sequencer #(
     // ---------------------------------------------------------------
     // basis pass: read word w at count 1+4w, sample k enters the generator at 5+k
     wire [10:0] basis_word        = count - 11'd1;
-    wire [10:0] basis_feed        = count - 11'd4;
-    wire [10:0] basis_shift_index = count - 11'd14;
+    wire [10:0] basis_shift_ahead = count - 11'd13;
     wire [10:0] basis_write       = count - 11'd18;
     wire        basis_window      = ((phase == PHASE_SETUP) | (phase == PHASE_BASIS)) & ~no_block;
-    wire [10:0] basis_total       = block_span_words & 11'h7fc;
 
     // reciprocal of row i in Gram group TARGET_GROUPS + 1 + i
     wire [5:0]  rcp_first         = RCP_FIRST[5:0];
@@ -850,14 +843,6 @@ module dpd_sequencer #(
         gram_ce             = 1'b0;
         gram_we             = 1'b0;
         gram_addr           = 8'd0;
-        ref_lane            = 2'd0;
-        stream_shift        = 1'b0;
-        basis_shift         = 1'b0;
-        history_shift       = 1'b0;
-        history_preload     = 1'b0;
-        stream_lane         = 2'd0;
-        side_load           = 1'b0;
-        side_lane           = 2'd0;
         select_shift        = 1'b0;
         select_commit       = 1'b0;
         gram_hold           = 1'b0;
@@ -865,22 +850,13 @@ module dpd_sequencer #(
         select_b            = entry_j;
         select_enable       = 1'b0;
         lane_valid          = 1'b0;
-        inversion_select    = 5'd0;
-        lane_conj           = 1'b1;
         lane_load           = 1'b0;
         lane_sub            = 1'b0;
-        lane_a_update       = 1'b0;
-        lane_b_update       = 1'b0;
-        lane_a_first_coef   = 1'b0;
         load_source         = 2'd0;
-        coef_select         = 4'd0;
         entry_wide          = 1'b0;
         entry_check         = 1'b0;
         coef_clear          = 1'b0;
         coef_unit           = 1'b0;
-        mult_op             = 3'd0;
-        mult_index          = 4'd0;
-        mult_scale_after    = 1'b0;
         divider_start       = 1'b0;
         divider_source      = 2'd0;
         divider_term_enable = 1'b0;
@@ -907,12 +883,6 @@ module dpd_sequencer #(
                 ref_ce   = 1'b1;
                 ref_addr = basis_word[9:2];
             end
-            if (count >= 11'd4 && basis_feed < basis_total) begin
-                ref_lane = basis_feed[1:0];
-            end
-            if (count >= 11'd14 && basis_shift_index < basis_total) begin
-                basis_shift = 1'b1;
-            end
             if (count >= 11'd18 && basis_write[1:0] == 2'd0 && basis_write < basis_total) begin
                 bas_ce   = 1'b1;
                 bas_we   = 1'b1;
@@ -924,22 +894,6 @@ module dpd_sequencer #(
             end
             if (count == 11'd23) begin
                 gain_start = 1'b1;
-            end
-            if (count == 11'd24) begin
-                mult_op    = OP_GAIN;
-                mult_index = 4'd0;
-            end
-            if (count == 11'd29) begin
-                mult_op    = OP_GAIN;
-                mult_index = 4'd1;
-            end
-            if (count == 11'd34) begin
-                mult_op    = OP_GAIN;
-                mult_index = 4'd2;
-            end
-            if (count == 11'd39) begin
-                mult_op    = OP_GAIN;
-                mult_index = 4'd3;
             end
         end
 
@@ -964,19 +918,6 @@ module dpd_sequencer #(
         if (mdl_valid[4]) begin
             mdl_ce   = 1'b1;
             mdl_addr = mdl_line_addr[4];
-        end
-        if (window_valid[3]) begin
-            stream_shift = 1'b1;
-            stream_lane  = window_lane[3];
-        end
-        if (window_peak[3]) begin
-            mult_op    = OP_PEAK;
-            mult_index = {2'd0, window_lane[3]};
-            ref_lane   = window_lane[3];
-        end
-        if (side_valid[3]) begin
-            side_load = 1'b1;
-            side_lane = side_lane_line[3];
         end
         if (STAGED == 1 && stream_reads && slot == 11'd6) begin
             select_commit = 1'b1;
@@ -1021,8 +962,6 @@ module dpd_sequencer #(
         // solves
         if (solve_phase) begin
             load_source   = 2'd1;
-            lane_a_update = 1'b1;
-            lane_b_update = 1'b1;
             if (solve_rows) begin
                 gram_ce   = 1'b1;
                 gram_addr = solve_address;
@@ -1034,8 +973,6 @@ module dpd_sequencer #(
                 rcp_load = 1'b1;
                 rcp_row0 = entry_line_row0[3];
             end
-            coef_select = entry_line_column[5];
-            lane_conj   = entry_line_conj[5];
             if (entry_line_kind[5] == KIND_LOAD) begin
                 lane_load   = 1'b1;
                 entry_wide  = 1'b1;
@@ -1045,35 +982,16 @@ module dpd_sequencer #(
                 lane_sub    = 1'b1;
                 entry_check = 1'b1;
             end
-            if (entry_line_scale[5]) begin
-                mult_op    = OP_SCALE;
-                mult_index = entry_line_column[5];
-            end
-            if (result_valid[8]) begin
-                mult_op          = OP_SOLVE;
-                mult_index       = result_row[8];
-                mult_scale_after = result_after[8];
-            end
         end
 
         // normalization and fit check
         if (phase == PHASE_NORM) begin
-            lane_a_update = 1'b1;
-            lane_b_update = 1'b1;
-            lane_a_first_coef = 1'b1;
-            if (count >= 11'd22 && count <= 11'd36) begin
-                coef_select = count[3:0] - 4'd5;
-            end
             if (count == 11'd3) begin
                 divider_start  = 1'b1;
                 divider_source = 2'd1;
             end
             if (count == 11'd8) begin
                 fit_capture = 1'b1;
-            end
-            if (count >= 11'd25 && count <= 11'd39) begin
-                mult_op    = OP_NORM;
-                mult_index = count[3:0] - 4'd8;
             end
             if (count == 11'd44) begin
                 coef_unit = 1'b1;
@@ -1082,19 +1000,13 @@ module dpd_sequencer #(
 
         // inversion
         if (phase == PHASE_INVERT) begin
-            lane_b_update = 1'b1;
-            lane_conj     = 1'b0;
             load_source   = next_first ? 2'd2 : 2'd3;
             if (window_product) begin
-                lane_sub         = 1'b1;
-                inversion_select = {1'b0, product_order, product_tap};
-                coef_select      = {product_order, product_delay};
-                lane_load        = (step_cycle == 5'd11);
+                lane_sub  = 1'b1;
+                lane_load = (step_cycle == 5'd11);
             end
             if (generator_product && real_sample) begin
-                lane_sub         = 1'b1;
-                inversion_select = 5'd17 + {3'd0, generator_order};
-                coef_select      = {generator_order, generator_delay};
+                lane_sub  = 1'b1;
             end
             if (prologue && step_cycle == 5'd3) begin
                 ref_ce   = 1'b1;
@@ -1103,9 +1015,6 @@ module dpd_sequencer #(
             if (prologue && step_cycle == 5'd6) begin
                 t_preload       = 1'b1;
                 r_next_load     = 1'b1;
-                history_preload = 1'b1;
-                ref_lane        = 2'd3;
-                mult_op         = OP_Z;
             end
             if ((real_sample || final_sample) && iteration == 4'd1 && step_cycle == 5'd0) begin
                 tgt_capture = 1'b1;
@@ -1127,16 +1036,7 @@ module dpd_sequencer #(
                 end
                 if (step_cycle == 5'd3) begin
                     r_next_load = 1'b1;
-                    ref_lane    = next_index[1:0];
-                    mult_op     = OP_Z;
                 end
-                if (step_cycle == 5'd9) begin
-                    history_shift = 1'b1;
-                    stream_lane   = next_index[1:0];
-                end
-            end
-            if (real_sample && step_cycle == 5'd13) begin
-                mult_op = OP_UPDATE;
             end
             if (real_sample && last_iteration && step_cycle == 5'd14) begin
                 mdl_sample_load = 1'b1;
@@ -1144,17 +1044,222 @@ module dpd_sequencer #(
             if (real_sample && last_iteration && step_cycle == 5'd15) begin
                 mdl_capture = 1'b1;
                 mdl_lane    = mdl_index[1:0];
-                if (mdl_index[1:0] == 2'd3 || sample == {1'b0, length} - 11'd1) begin
+                if (mdl_index[1:0] == 2'd3 || sample == last_index) begin
                     mdl_ce   = 1'b1;
                     mdl_we   = 1'b1;
                     mdl_addr = mdl_index[9:2];
                 end
             end
         end
+    end
 
-        // output words
-        if (status_load | (phase == PHASE_OUTPUT) | (solve_end & solve_dpd)) begin
-            coef_select = (phase == PHASE_OUTPUT) ? (out_index[3:0] + 4'd1) : 4'd0;
+    // ---------------------------------------------------------------
+    // Operand selects and window control, decoded a cycle ahead
+    // ---------------------------------------------------------------
+    // These drive wide multiplexers, so each is registered from the
+    // condition of the following cycle.
+    wire solve_ahead  = (solve_phase & ~solve_end) | (((phase == PHASE_GRAM) | (phase == PHASE_TARGET)) & stream_end);
+    wire norm_ahead   = ((phase == PHASE_MODEL) & solve_end) | ((phase == PHASE_NORM) & ~norm_end);
+    wire invert_ahead = inverting & ~inversion_end;
+
+    // inversion products of the next step cycle
+    wire [4:0] step_ahead = (step_cycle == 5'd16) ? 5'd0 : step_cycle + 5'd1;
+
+    reg        ahead_window;
+    reg  [3:0] ahead_number;
+    reg        ahead_first;
+
+    always @(*) begin
+        ahead_window = 1'b0;
+        ahead_number = 4'd0;
+        ahead_first  = (iteration == 4'd1);
+        if (step_ahead >= 5'd11) begin
+            ahead_window = 1'b1;
+            ahead_number = step_ahead[3:0] - 4'd11;
+            ahead_first  = next_first;
+        end else if (step_ahead >= 5'd1 && step_ahead <= 5'd4) begin
+            ahead_window = ~prologue;
+            ahead_number = step_ahead[3:0] + 4'd5;
+        end else if (step_ahead == 5'd6) begin
+            ahead_window = ~prologue;
+            ahead_number = 4'd10;
+        end else if (step_ahead == 5'd8) begin
+            ahead_window = ~prologue;
+            ahead_number = 4'd11;
+        end
+    end
+
+    wire [1:0] ahead_order = ahead_number[1:0];
+    wire [1:0] ahead_which = ahead_number[3:2];
+    reg  [1:0] ahead_tap;
+    reg  [1:0] ahead_delay;
+
+    always @(*) begin
+        if (ahead_first) begin
+            ahead_tap   = ahead_which;
+            ahead_delay = (ahead_which == 2'd0) ? 2'd0 : ahead_which + 2'd1;
+        end else begin
+            ahead_tap   = ahead_which + 2'd1;
+            ahead_delay = ahead_which + 2'd1;
+        end
+    end
+
+    // The generator's first product opens a step, and iteration 1 follows
+    // the prologue or a last iteration. Its select is also set for a
+    // sample past the block, where the lane does not accumulate.
+    wire       ahead_generator       = (step_ahead == 5'd0) | (step_ahead == 5'd5) |
+                                       (step_ahead == 5'd7) | (step_ahead == 5'd9);
+    wire [1:0] ahead_generator_order = (step_ahead == 5'd0) ? 2'd0 : (step_ahead == 5'd5) ? 2'd1 :
+                                       (step_ahead == 5'd7) ? 2'd2 : 2'd3;
+    wire       ahead_iteration_one   = (step_ahead == 5'd0) ? next_first : (iteration == 4'd1);
+
+    wire [3:0] out_select_next = out_index[3:0] + 4'd1;
+    wire [3:0] out_select_skip = out_index[3:0] + 4'd2;
+
+    always @(posedge clk) begin
+        lane_a_update     <= solve_ahead | norm_ahead;
+        lane_b_update     <= solve_ahead | norm_ahead | invert_ahead;
+        lane_a_first_coef <= norm_ahead;
+        lane_conj         <= ~invert_ahead;
+        coef_select       <= 4'd0;
+        inversion_select  <= 5'd0;
+
+        // solves
+        if (solve_ahead) begin
+            lane_conj   <= entry_line_conj[4];
+            coef_select <= entry_line_column[4];
+        end
+        if (solve_phase && solve_tail && offset == 5'd14 && solve_dpd) begin
+            coef_select <= 4'd0;
+        end
+
+        // normalization
+        if (phase == PHASE_NORM && count >= 11'd21 && count <= 11'd35) begin
+            coef_select <= count[3:0] - 4'd4;
+        end
+
+        // inversion
+        if (invert_ahead) begin
+            if (ahead_window) begin
+                inversion_select <= {1'b0, ahead_order, ahead_tap};
+                coef_select      <= {ahead_order, ahead_delay};
+            end
+            if (ahead_generator) begin
+                inversion_select <= 5'd17 + {3'd0, ahead_generator_order};
+                coef_select      <= {ahead_generator_order, 1'b0, ahead_iteration_one};
+            end
+        end
+
+        // output words; only the word counter follows coef_ready
+        if (solve_end & solve_dpd) begin
+            coef_select <= 4'd1;
+        end else if (phase == PHASE_OUTPUT) begin
+            coef_select <= output_handshake ? out_select_skip : out_select_next;
+        end
+
+        if (reset) begin
+            lane_a_update     <= 1'b0;
+            lane_b_update     <= 1'b0;
+            lane_a_first_coef <= 1'b0;
+            lane_conj         <= 1'b1;
+        end
+    end
+
+    // window shifts and lane selects
+    always @(posedge clk) begin
+        stream_shift    <= window_valid[2];
+        stream_lane     <= window_lane[2];
+        side_load       <= side_valid[2];
+        side_lane       <= side_lane_line[2];
+        basis_shift     <= basis_window & (count >= 11'd13) & (basis_shift_ahead < basis_total);
+        history_preload <= inverting & prologue & (step_cycle == 5'd5);
+        history_shift   <= 1'b0;
+        if (inverting && real_sample && iteration == 4'd1 && step_cycle == 5'd8) begin
+            history_shift <= 1'b1;
+            stream_lane   <= next_index[1:0];
+        end
+        if (reset) begin
+            stream_shift    <= 1'b0;
+            side_load       <= 1'b0;
+            basis_shift     <= 1'b0;
+            history_preload <= 1'b0;
+            history_shift   <= 1'b0;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // Multiplier operations, decoded a cycle ahead
+    // ---------------------------------------------------------------
+    // Each condition is the one of the following cycle, so the update
+    // unit's operand selects start from registers.
+    wire [10:0] basis_feed_ahead = count - 11'd3;
+
+    always @(posedge clk) begin
+        ref_lane         <= 2'd0;
+        mult_op          <= 3'd0;
+        mult_index       <= 4'd0;
+        mult_scale_after <= 1'b0;
+
+        // basis pass and scale factors
+        if (basis_window) begin
+            if (count >= 11'd3 && basis_feed_ahead < basis_total) begin
+                ref_lane <= basis_feed_ahead[1:0];
+            end
+            if (count == 11'd23 || count == 11'd28 || count == 11'd33 || count == 11'd38) begin
+                mult_op <= OP_GAIN;
+            end
+            if (count == 11'd28) begin
+                mult_index <= 4'd1;
+            end
+            if (count == 11'd33) begin
+                mult_index <= 4'd2;
+            end
+            if (count == 11'd38) begin
+                mult_index <= 4'd3;
+            end
+        end
+
+        // residual peak in the target pass
+        if (window_peak[2]) begin
+            mult_op    <= OP_PEAK;
+            mult_index <= {2'd0, window_lane[2]};
+            ref_lane   <= window_lane[2];
+        end
+
+        // solves; both lines are empty outside a solve
+        if (entry_line_scale[4]) begin
+            mult_op    <= OP_SCALE;
+            mult_index <= entry_line_column[4];
+        end
+        if (result_valid[7]) begin
+            mult_op          <= OP_SOLVE;
+            mult_index       <= result_row[7];
+            mult_scale_after <= result_after[7];
+        end
+
+        // normalization
+        if (phase == PHASE_NORM && count >= 11'd24 && count <= 11'd38) begin
+            mult_op    <= OP_NORM;
+            mult_index <= count[3:0] - 4'd7;
+        end
+
+        // inversion
+        if (inverting) begin
+            if (prologue && step_cycle == 5'd5) begin
+                ref_lane <= 2'd3;
+                mult_op  <= OP_Z;
+            end
+            if (real_sample && iteration == 4'd1 && step_cycle == 5'd2) begin
+                ref_lane <= next_index[1:0];
+                mult_op  <= OP_Z;
+            end
+            if (real_sample && step_cycle == 5'd12) begin
+                mult_op <= OP_UPDATE;
+            end
+        end
+
+        if (reset) begin
+            mult_op <= 3'd0;
         end
     end
 
@@ -1194,6 +1299,9 @@ module dpd_sequencer #(
                                report_error, saturation, fit_rejected & ~no_block, diag_floor, no_block,
                                ~no_block & ~fit_rejected};
 
+    // coef_ready only picks between the held word and the prepared next one
+    wire [63:0] next_word = (out_index[3:0] == 4'd15) ? status_word : coefficient_word;
+
     always @(posedge clk) begin
         if (status_load) begin
             coef_data    <= status_word;
@@ -1204,13 +1312,18 @@ module dpd_sequencer #(
             coef_valid_q <= 1'b1;
             out_status   <= 1'b0;
             out_index    <= 5'd0;
-        end else if (output_handshake) begin
+        end
+
+        // A word is offered only after both loads above, so the handshake
+        // comes last and drives the final multiplexer level.
+        if (output_handshake) begin
             if (out_status) begin
                 coef_valid_q <= 1'b0;
                 out_status   <= 1'b0;
             end else begin
-                coef_data <= coefficient_word;
-                out_index <= out_index + 5'd1;
+                coef_data  <= next_word;
+                out_index  <= out_index + 5'd1;
+                out_status <= (out_index[3:0] == 4'd15);
             end
         end
         if (reset) begin

@@ -125,12 +125,37 @@ module dpd_update #(
         end
     endfunction
 
-    function [17:0] saturate18;
-        input signed [39:0] value;
+    // Clamps test the sign and the bits above the limit instead of
+    // comparing, so no carry chain follows the arithmetic they check.
+    function [1:0] beyond16;
+        input [39:0] value;
         begin
-            if (value > 40'sd131071) begin
+            beyond16 = {~value[39] & (|value[38:15]), value[39] & ~((&value[38:15]) & (|value[14:0]))};
+        end
+    endfunction
+
+    function [1:0] beyond18;
+        input [39:0] value;
+        begin
+            beyond18 = {~value[39] & (|value[38:17]), value[39] & ~((&value[38:17]) & (|value[16:0]))};
+        end
+    endfunction
+
+    function [1:0] beyond22;
+        input [39:0] value;
+        begin
+            beyond22 = {~value[39] & (|value[38:21]), value[39] & ~((&value[38:21]) & (|value[20:0]))};
+        end
+    endfunction
+
+    function [17:0] saturate18;
+        input [39:0] value;
+        reg   [1:0]  side;
+        begin
+            side = beyond18(value);
+            if (side[1]) begin
                 saturate18 = 18'sd131071;
-            end else if (value < -40'sd131071) begin
+            end else if (side[0]) begin
                 saturate18 = -18'sd131071;
             end else begin
                 saturate18 = value[17:0];
@@ -139,11 +164,13 @@ module dpd_update #(
     endfunction
 
     function [21:0] saturate22;
-        input signed [39:0] value;
+        input [39:0] value;
+        reg   [1:0]  side;
         begin
-            if (value > 40'sd2097151) begin
+            side = beyond22(value);
+            if (side[1]) begin
                 saturate22 = 22'sd2097151;
-            end else if (value < -40'sd2097151) begin
+            end else if (side[0]) begin
                 saturate22 = -22'sd2097151;
             end else begin
                 saturate22 = value[21:0];
@@ -152,11 +179,13 @@ module dpd_update #(
     endfunction
 
     function [15:0] saturate16;
-        input signed [39:0] value;
+        input [39:0] value;
+        reg   [1:0]  side;
         begin
-            if (value > 40'sd32767) begin
+            side = beyond16(value);
+            if (side[1]) begin
                 saturate16 = 16'sd32767;
-            end else if (value < -40'sd32767) begin
+            end else if (side[0]) begin
                 saturate16 = -16'sd32767;
             end else begin
                 saturate16 = value[15:0];
@@ -164,20 +193,12 @@ module dpd_update #(
         end
     endfunction
 
-    function exceeds;
-        input signed [39:0] value;
-        input signed [39:0] limit;
-        begin
-            exceeds = (value > limit) | (value < -limit);
-        end
-    endfunction
-
     function [35:0] saturate36;
-        input signed [39:0] value;
+        input [39:0] value;
         begin
-            if (value > 40'sd34359738367) begin
+            if (~value[39] & (|value[38:35])) begin
                 saturate36 = 36'sd34359738367;
-            end else if (value < -40'sd34359738367) begin
+            end else if (value[39] & ~((&value[38:35]) & (|value[34:0]))) begin
                 saturate36 = -36'sd34359738367;
             end else begin
                 saturate36 = value[35:0];
@@ -186,11 +207,11 @@ module dpd_update #(
     endfunction
 
     function [24:0] clamp25;
-        input signed [56:0] value;
+        input [56:0] value;
         begin
-            if (value > 57'sd16777215) begin
+            if (~value[56] & (|value[55:24])) begin
                 clamp25 = 25'sd16777215;
-            end else if (value < -57'sd16777216) begin
+            end else if (value[56] & ~(&value[55:24])) begin
                 clamp25 = -25'sd16777216;
             end else begin
                 clamp25 = value[24:0];
@@ -231,21 +252,23 @@ module dpd_update #(
     wire signed [39:0] shifted_re = entry_re >>> normal_shift;
     wire signed [39:0] shifted_im = entry_im >>> normal_shift;
 
-    // normalized entry register, kept at 22 bits; sat18 of it equals sat18 of the entry
+    // normalized entry registers at 22 and 18 bits
     reg  [21:0] wide_re;
     reg  [21:0] wide_im;
+    reg  [17:0] narrow_re;
+    reg  [17:0] narrow_im;
     reg         narrow_clamped;
     reg         wide_clamped;
 
     always @(posedge clk) begin
         wide_re        <= saturate22(shifted_re);
         wide_im        <= saturate22(shifted_im);
-        narrow_clamped <= exceeds(shifted_re, 40'sd131071) | exceeds(shifted_im, 40'sd131071);
-        wide_clamped   <= exceeds(shifted_re, 40'sd2097151) | exceeds(shifted_im, 40'sd2097151);
+        narrow_re      <= saturate18(shifted_re);
+        narrow_im      <= saturate18(shifted_im);
+        narrow_clamped <= (|beyond18(shifted_re)) | (|beyond18(shifted_im));
+        wide_clamped   <= (|beyond22(shifted_re)) | (|beyond22(shifted_im));
     end
 
-    wire [17:0] narrow_re     = saturate18({{18{wide_re[21]}}, wide_re});
-    wire [17:0] narrow_im     = saturate18({{18{wide_im[21]}}, wide_im});
     wire        entry_clamped = entry_wide ? wide_clamped : narrow_clamped;
 
     // diagonal OR and shift sG
@@ -322,23 +345,42 @@ module dpd_update #(
     assign lane_b_re = operand_re;
     assign lane_b_im = operand_im;
 
+    // The lanes take the load value with their product, three cycles
+    // after the load. The solve's entry is held from its load cycle, and
+    // z stays unchanged from an inversion load to its product.
+    reg  [1:0]  load_source_d1;
+    reg  [1:0]  load_source_d2;
+    reg  [1:0]  load_source_d3;
+    reg  [21:0] load_entry_re;
+    reg  [21:0] load_entry_im;
+
+    always @(posedge clk) begin
+        load_source_d1 <= load_source;
+        load_source_d2 <= load_source_d1;
+        load_source_d3 <= load_source_d2;
+        if (entry_wide) begin
+            load_entry_re <= wide_re;
+            load_entry_im <= wide_im;
+        end
+    end
+
     // (z << 13) + 4095 starts the negated model sum, so the accumulator
     // ends as z - round(Sy) in its upper bits.
-    wire [15:0] load_target_re = (load_source == 2'd2) ? target_next[15:0]  : target_now[15:0];
-    wire [15:0] load_target_im = (load_source == 2'd2) ? target_next[31:16] : target_now[31:16];
+    wire [15:0] load_target_re = (load_source_d3 == 2'd2) ? target_next[15:0]  : target_now[15:0];
+    wire [15:0] load_target_im = (load_source_d3 == 2'd2) ? target_next[31:16] : target_now[31:16];
 
     reg  [39:0] select_load_re;
     reg  [39:0] select_load_im;
 
     always @(*) begin
-        case (load_source)
+        case (load_source_d3)
             2'd0: begin
                 select_load_re = 40'd0;
                 select_load_im = 40'd0;
             end
             2'd1: begin
-                select_load_re = {{5{wide_re[21]}}, wide_re, 13'd0};
-                select_load_im = {{5{wide_im[21]}}, wide_im, 13'd0};
+                select_load_re = {{5{load_entry_re[21]}}, load_entry_re, 13'd0};
+                select_load_im = {{5{load_entry_im[21]}}, load_entry_im, 13'd0};
             end
             default: begin
                 select_load_re = {{11{load_target_re[15]}}, load_target_re, 13'd4095};
@@ -373,7 +415,7 @@ module dpd_update #(
         endcase
     end
 
-    wire diagonal_low = ($signed(narrow_re) < 18'sd64);
+    wire diagonal_low = narrow_re[17] | (narrow_re[16:6] == 11'd0);
     wire        quotient_bit   = (remainder >= {1'b0, divisor});
     wire [36:0] remainder_kept = quotient_bit ? (remainder - {1'b0, divisor}) : remainder;
 
@@ -444,13 +486,6 @@ module dpd_update #(
     reg  signed [19:0] operand_b_im;
 
     wire [31:0] ref_sample = ref_rdata[32*ref_lane +: 32];
-
-    // basis pass samples are registered off the read word first
-    reg  [31:0] basis_sample;
-
-    always @(posedge clk) begin
-        basis_sample <= ref_sample;
-    end
 
     reg  [22:0] order_gain;
 
@@ -661,10 +696,10 @@ module dpd_update #(
     wire [17:0] rounded_im = shifted_product_im[18:1] + {17'd0, shifted_product_im[0]};
 
     // clamp decided on the unrounded value, beside the rounding carry
-    wire high_re = (shifted_product_re >= 25'sd262143);
-    wire high_im = (shifted_product_im >= 25'sd262143);
-    wire low_re  = (shifted_product_re <= -25'sd262144);
-    wire low_im  = (shifted_product_im <= -25'sd262144);
+    wire high_re = ~shifted_product_re[24] & ((|shifted_product_re[23:18]) | (&shifted_product_re[17:0]));
+    wire high_im = ~shifted_product_im[24] & ((|shifted_product_im[23:18]) | (&shifted_product_im[17:0]));
+    wire low_re  = shifted_product_re[24] & ~((&shifted_product_re[23:18]) & (|shifted_product_re[17:0]));
+    wire low_im  = shifted_product_im[24] & ~((&shifted_product_im[23:18]) & (|shifted_product_im[17:0]));
     wire [17:0] result_re = high_re ? 18'd131071 : low_re ? 18'h20001 : rounded_re[17:0];
     wire [17:0] result_im = high_im ? 18'd131071 : low_im ? 18'h20001 : rounded_im[17:0];
     wire result_clamped = high_re | low_re | high_im | low_im;
@@ -705,24 +740,39 @@ module dpd_update #(
     reg  [31:0] t_value;
     reg  [31:0] r_next;
 
-    // t + round(mu e, 15): bit 14 of the product is the rounding carry
-    wire signed [39:0] t_new_re = {{24{t_value[15]}}, t_value[15:0]} + {{15{product_re[39]}}, product_re[39:15]} +
-                                  {39'd0, product_re[14]};
-    wire signed [39:0] t_new_im = {{24{t_value[31]}}, t_value[31:16]} + {{15{product_im[39]}}, product_im[39:15]} +
-                                  {39'd0, product_im[14]};
+    // t + round(mu e, 15): bit 14 of the product is the rounding carry.
+    // |mu e| stays below 2^32, so product bits 33 and up are sign copies.
+    wire signed [19:0] t_sum_re = {{4{t_value[15]}}, t_value[15:0]} + {product_re[33], product_re[33:15]} +
+                                  {19'd0, product_re[14]};
+    wire signed [19:0] t_sum_im = {{4{t_value[31]}}, t_value[31:16]} + {product_im[33], product_im[33:15]} +
+                                  {19'd0, product_im[14]};
+    wire signed [39:0] t_new_re = {{20{t_sum_re[19]}}, t_sum_re};
+    wire signed [39:0] t_new_im = {{20{t_sum_im[19]}}, t_sum_im};
     wire [15:0] t_sat_re = saturate16(t_new_re);
     wire [15:0] t_sat_im = saturate16(t_new_im);
-    wire t_clamped = exceeds(t_new_re, 40'sd32767) | exceeds(t_new_im, 40'sd32767);
+    wire t_clamped = (|beyond16(t_new_re)) | (|beyond16(t_new_im));
     wire t_update  = (stage_op[3] == OP_UPDATE);
 
-    always @(posedge clk) begin
+    reg  [31:0] t_value_next;
+    reg  [31:0] basis_input;
+
+    always @(*) begin
+        t_value_next = t_value;
         if (t_preload) begin
-            t_value <= ref_rdata[95:64];
+            t_value_next = ref_rdata[95:64];
         end else if (t_start) begin
-            t_value <= r_next;
+            t_value_next = r_next;
         end else if (t_update) begin
-            t_value <= {t_sat_im, t_sat_re};
+            t_value_next = {t_sat_im, t_sat_re};
         end
+    end
+
+    // The generator input is selected ahead of its register, so the
+    // multipliers start from a flop. The select lags the inversion phase
+    // by a cycle, and the generator is unused in those two cycles.
+    always @(posedge clk) begin
+        t_value     <= t_value_next;
+        basis_input <= basis_from_t ? t_value_next : ref_sample;
         if (r_next_load) begin
             r_next <= ref_sample;
         end
@@ -735,7 +785,7 @@ module dpd_update #(
     end
 
     assign sample_t = t_value;
-    assign basis_x  = basis_from_t ? t_value : basis_sample;
+    assign basis_x  = basis_input;
 
     // ---------------------------------------------------------------
     // Target and model output words
@@ -788,6 +838,8 @@ module dpd_update #(
     reg  [15:0]        peak_diff_re;
     reg  [15:0]        peak_diff_im;
     reg                peak_update;
+    reg                peak_larger_valid;
+    reg  [15:0]        peak_larger;
 
     wire [1:0]  peak_lane  = stage_index[4][1:0];
     wire [31:0] mdl_sample = mdl_rdata[32*peak_lane +: 32];
@@ -811,14 +863,19 @@ module dpd_update #(
             peak_diff_re <= magnitude_re;
             peak_diff_im <= magnitude_im;
         end
+        peak_larger_valid <= peak_update;
+        if (peak_update) begin
+            peak_larger <= larger_diff;
+        end
         if (adapt_start) begin
             residual_peak <= 16'd0;
-        end else if (peak_update && larger_diff > residual_peak) begin
-            residual_peak <= larger_diff;
+        end else if (peak_larger_valid && peak_larger > residual_peak) begin
+            residual_peak <= peak_larger;
         end
         if (reset) begin
-            peak_compare <= 1'b0;
-            peak_update  <= 1'b0;
+            peak_compare      <= 1'b0;
+            peak_update       <= 1'b0;
+            peak_larger_valid <= 1'b0;
         end
     end
 
