@@ -9,8 +9,9 @@ The specification was reviewed before design work began, by working concrete
 cases through it: budgets and pin counts against the floorplan, the schedule,
 the numerics at their limits, resets and mode changes. Each finding below gives
 the failing case, its severity, the fix now in the specification (or the reason
-for none), and the testbench run (by its plusargs) or the run that covers it.
+for none), and the testbench run (by its plusargs) or the check that covers it.
 Rows DR-15 to DR-19 come from a second review of the revised specification.
+DR-20 was found by the testbench on the RTL.
 
 
 ========
@@ -36,7 +37,7 @@ The findings are listed below.
      - high
      - A capture is a packet of its own. ADAPT is accepted only with a complete
        block, and the count starts at its handshake.
-     - test=capture_order
+     - test=requests,case=gain_phase
    * - DR-02
      - On a Gram matrix with a condition number near 10^6, S = 8 sweeps left
        the linearization at about -40 dB, against -65 to -79 dB with exact
@@ -44,22 +45,22 @@ The findings are listed below.
      - high
      - Gauss-Seidel stays, as required. S is a configuration field, and the
        model's study states the distance from the exact solution and the
-       linearization at S = 8, 13, 16 and 32.
-     - model/convergence.py
+       linearization at S = 8, 13, 16 and 32. The default is S = 13.
+     - model/convergence.py, test=workload,case=workload
    * - DR-03
      - With a fitted linear gain of phase 1 rad the inversion was worse than no
        predistortion, and at 2 rad it drove t into the clip.
      - high
      - The model is normalized by 1/a(0) before the inversion.
-     - test=gain_phase
+     - test=vectors,case=gain_phase
    * - DR-04
      - With the actuator input as the reference, the second adaptation fitted
        the PA together with the first set, found nearly identity and wrote
        identity, so the sets alternated.
      - high
      - The reference is the actuator output (the PA input).
-     - test=workload, consecutive adaptations of one chain, each applying the
-       last set
+     - test=workload,case=workload (consecutive adaptations of one chain, each
+       applying the last set)
    * - DR-05
      - A full-scale tone at N = 1,021 summed the psi_1 diagonal to twice the
        40-bit range, and the corner sample (-32,768, -32,768) wrapped at
@@ -67,21 +68,23 @@ The findings are listed below.
      - high
      - Samples, basis words and targets saturate at 32,767, and every product
        is shifted right by max(0, ceil(log2 N) - 8).
-     - test=overflow
+     - test=vectors,case=overflow
    * - DR-06
      - An all-zero capture, or one at -20 dBFS, gave zero diagonals and
        divisions by zero, and the zero set was committed.
      - high
      - Diagonal floor, skipped rows with zero coefficients, flag diag_floor,
        and a valid bit on which the actuator commits.
-     - test=low_level
+     - test=vectors,case=low_level
    * - DR-07
      - A four-cycle core reset cleared the FIFO's read side while its write
        side took two more words, so the pointers never agreed again.
      - high
-     - Each FIFO half stays flushed until it has seen the other half flushed.
-     - test=reset_core, test=reset_sample, resets of 1 to 4 cycles at swept
-       phase with a CAPTURE in the first cycle after
+     - A flush is one request and acknowledgement cycle between the halves,
+       counted by both, during which both pointers are held at zero.
+     - test=resets,case=orders, test=core_sweep,case=orders and
+       test=sample_sweep,case=orders (resets of 1 to 4 cycles at swept phase
+       with a CAPTURE in the first cycle after)
    * - DR-08
      - SET_BLOCK N = 512 during the Gram pass of an N = 256 adaptation made the
        later passes sum stale words, and K = 0 left another chain's targets in
@@ -89,43 +92,47 @@ The findings are listed below.
      - medium
      - Staging and working configuration, each block with its own N and D, and
        K = 0 and S = 0 rejected.
-     - test=config_during
+     - test=config,case=gain_phase, test=rejects,case=orders
    * - DR-09
      - With a loop delay of 12.6 samples and D = 12, the fit split the linear
        gain between taps 0 and 1, and the inversion diverged while still
        matching the model.
      - high
-     - The fit check of step 4 rejects such a model, and the front end aligns
-       the feedback to a fraction of a sample.
-     - test=misalign
+     - The front end aligns the feedback to a fraction of a sample. The fit
+       check of step 4 rejects such a model only for a wideband signal
+       (specification, section "Normalization by 1/a0 and fit check").
+     - test=vectors,case=misalign
    * - DR-10
      - In iteration 1 the m = 1 products needed psi of the final t(n-1) while
-       the basis generator was busy with r(n). A fifth slot a sample would
-       have made the total 38,504.
+       the basis generator was busy with r(n). A further generator slot in
+       every sample would have taken the total past 36,000 cycles.
      - medium
      - Iteration 1 reads psi(r(n)) from the basis pairs, and the generator
        takes the final t(n-1) in its cycle 0.
-     - test=workload, adapt_cycles equal to model_cycles at R = 17
+     - test=workload,case=workload (adapt_cycles equal to model_cycles at
+       R = 17)
    * - DR-11
-     - About 5,800 named flops did not fit 14 core chains of 400.
+     - The first synthesis counted 10,444 flops, more than 20 chains of 400
+       can hold, and the FIFO storage alone is 512 flops of clk_sample.
      - medium
-     - Nineteen chains on clk_core (7,600 places) and one on clk_sample, at
-       most 400 flops each.
-     - scan-target check in CI, scripts/check_scan
+     - 32 chains of at most 400 flops, chains 0 and 1 on clk_sample and 2 to
+       31 on clk_core, with the reset synchronizer flops left out.
+     - scripts/check_scan in the back end
    * - DR-12
      - The nearest-size rule picked LANES = 3 at about 51,000 cells, which
        misses the 36,000-cycle limit.
      - medium
-     - LANES = 3 is excluded (36,997 cycles). LANES is 4 to 6, and the planned
-       size is corrected if LANES = 4 is above 50,000 cells.
-     - cell counts of the first synthesis in the run table
+     - LANES = 3 is excluded by the cycle limit, and LANES = 4 is
+       built. Its first synthesis was far above 50,000 cells, so the planned
+       size is corrected to about 100,000 cells without cutting function.
+     - cell counts of the first synthesis (specification, section "Units")
    * - DR-13
      - Five facing pairs in one row need 227 um and fit only above 5,255 um2 of
        cells, and the north pins lost their gap above 5,730 um2.
      - medium
      - Four pairs a row with a central pin gap in the north row, and the gram
        pair as a column at the east edge beside the band.
-     - floorplan check in CI
+     - scripts/check_floorplan in the back end
    * - DR-14
      - The core reset reached the sample domain through a plain synchronizer,
        so 2 to 3 samples were taken after the core entered reset, and
@@ -134,21 +141,21 @@ The findings are listed below.
      - The handshake outputs are gated after their flops by a registered port
        reset, which closes each port before its logic resets. DR-19 gives the
        assertion.
-     - test=reset_core, test=reset_sample
+     - test=resets,case=orders, test=core_sweep,case=orders
    * - DR-15
      - A CAPTURE accepted during an adaptation replaced the chain and N that
        the adaptation still used.
      - high
      - The working copy takes chain, N and D at the ADAPT handshake, and
        CAPTURE is held until the target pass has ended.
-     - test=config_during
+     - test=config,case=gain_phase, test=requests,case=gain_phase
    * - DR-16
      - An ADAPT with no block held the command port, so the CAPTURE behind it
        never arrived and the stream stalled until a reset.
      - high
      - The request is accepted and answered with a status word that carries
        no_block.
-     - test=no_block
+     - test=requests,case=gain_phase, test=rejects,case=orders
    * - DR-17
      - From the second adaptation on, the inversion asked for outputs that the
        PA cannot reach, because the reference is the actuator output and
@@ -156,19 +163,44 @@ The findings are listed below.
      - high
      - The target is s r with a configured s, and each coefficient is divided
        by s^p through the output scale factors.
-     - test=scale (vector case scale)
+     - test=stalls,case=scale
    * - DR-18
      - Clock insertion had only an upper limit, so a short tree could make the
        coefficient writes fail hold at the actuators' flops.
      - high
      - Insertion between 320 and 350 ps, and hold of the coef outputs checked
        against a clock that carries the actuators' 350 ps latency.
-     - clock-insertion script of the flow, open
+     - scripts/check_clock in the back end, open
    * - DR-19
      - An asynchronous reset assertion changed valid and ready between clock
        edges, at the neighbours' sampling edge.
      - high
      - Assertion and release are both synchronized, and the ports close on a
        clock edge one cycle before the logic resets.
-     - test=reset_core, test=reset_sample, with the bench's assertion on the
+     - test=resets,case=orders, test=core_sweep,case=orders and
+       test=sample_sweep,case=orders, with the bench's assertion on the
        handshake outputs
+   * - DR-20
+     - A second sample reset that ended early in the flush of a first one let
+       the sample half reopen cap_ready while the core half ran a second
+       cycle. That cycle zeroed the write pointer and lost up to four pairs of
+       the next capture, so its ADAPT was held for ever.
+     - high
+     - Fixed in the RTL. Both halves count the same flush cycle, as section
+       "Clocks, resets and crossings" of the specification gives.
+     - test=sample_sweep,case=orders
+
+
+============
+Known limits
+============
+
+The following limits remain.
+
+* g_lane[3].u_lane.sub_d3 is a register that no input can set, because lanes 1
+  to 3 never subtract. The mutation check therefore leaves it as a survivor.
+* The fit check does not reject every misaligned feedback, and diag_floor is
+  often set on valid sets at normal drive. Both are stated in the
+  specification, sections "Normalization by 1/a0 and fit check" and "Diagonal
+  floor and reciprocals".
+* The clock insertion of DR-18 is still open.

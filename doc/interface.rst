@@ -124,13 +124,13 @@ specification", section "Port budgets".
      - test mode, 0 in functional mode
    * - scan_in
      - in
-     - 20
-     - bit 0 clk_sample, bits 1 to 19 clk_core
+     - 32
+     - bits 0 and 1 clk_sample, bits 2 to 31 clk_core
      - south
      - scan chain inputs
    * - scan_out
      - out
-     - 20
+     - 32
      - as scan_in
      - south
      - scan chain outputs, stitched by the flow
@@ -145,11 +145,16 @@ ready are both high. A sender keeps valid high and its data stable from the
 cycle in which it raises valid until the transfer.
 
 cap_ready, cmd_ready and coef_valid are flop outputs gated only by registered
-reset terms. They never depend on an input in the same cycle, and they change
-only just after a rising edge of their own clock. Because cmd_ready is
-registered, the block may keep it low for one cycle after a word is first
-offered, while it decodes the word. A word that the rules of section
-"Acceptance" hold is never accepted.
+reset and flush terms. They never depend on an input in the same cycle, and they
+change only just after a rising edge of their own clock.
+
+cmd_ready is computed in each cycle from the word on cmd_data, because whether
+a word is accepted depends on its opcode. It is therefore low in the first cycle
+in which a word is offered and rises one cycle later at the earliest, and it is
+low for at least one cycle after every handshake. The command port takes at most
+one word every two cycles. A word changed before its handshake would be
+accepted under the decision made for the word before it. A word that the rules
+of section "Acceptance" hold is never accepted.
 
 
 ==============
@@ -267,9 +272,11 @@ s      0x8000   target scale, 1.0
 
 A rejected packet and a packet with an unknown opcode (0x0, 0x5 to 0x7, 0xA to
 0xF) are accepted and dropped. They leave every field of the staging copy
-unchanged and set the sticky flag config_error. The flag is reported in the
-status word of the first ADAPT that follows the dropped word in the stream, and
-cleared there. A core reset also clears it.
+unchanged and set the sticky flag config_error. The flag is latched and cleared
+when an ADAPT is decoded, and it is reported in that ADAPT's status word. A word
+rejected while an adaptation is running is therefore reported in the next
+response, because the next ADAPT is held until the running one has ended. A
+core reset also clears the flag.
 
 Acceptance
 ==========
@@ -407,7 +414,7 @@ bit  flag          set when
 3    fit_rejected  the fit check rejected the model
 4    saturation    a clamp named in the specification's numerics changed a
                    value
-5    config_error  a configuration packet was dropped since the last status
+5    config_error  a word was dropped between the previous ADAPT and this one
 ===  ============  ===========================================================
 
 The residual peak is the largest difference per part between the scaled target
@@ -449,14 +456,17 @@ event                                          when
 =============================================  ==================================
 handshake outputs of the domain forced low     just after edge 3 of the assertion
 logic of the domain held in reset              from just after edge 4
-logic released                                 just after edge 4 of the release
-handshake outputs may rise again               just after edge 5, at the earliest
+logic released and outputs no longer forced    just after edge 4 of the release
+cmd_ready and coef_valid may rise again        just after edge 5, at the earliest
+cap_ready rises again                          once the FIFO flush has ended
 =============================================  ==================================
 
 So no transfer completes in a domain from edge 4 of the assertion until its
 handshake outputs rise after the release. A transfer completed at an earlier
-edge counts, and whatever it started is abandoned with the reset. A reset input held low for at least two periods of its clock always
-resets the domain. A shorter pulse resets it completely or not at all. Both
+edge counts, and whatever it started is abandoned with the reset. A reset input
+held low for at least two periods of its clock always resets the domain. A
+shorter pulse resets it completely or not at all, and a pulse taken at a single
+edge holds the logic in reset for one cycle and the outputs low for two. Both
 domains must be reset once, with both clocks running, before the block is used,
 and their outputs are undefined until then. scan_mode = 1 holds both domains out
 of reset.
@@ -472,10 +482,13 @@ A reset of clk_core's domain has the following effects.
 * A running adaptation and a capture in progress are abandoned. The block
   record is cleared, so no complete block remains and the chain reads 0.
 * The staging copy returns to the defaults and config_error is cleared.
-* Both FIFO halves are flushed. cap_ready goes low for the flush and returns once
-  each half has seen the other flushed. Pairs accepted before cap_ready falls
-  are discarded. Whether cap_ready falls before or after the command port closes
-  is free.
+* Both FIFO halves are flushed. cap_ready goes low for the flush, and whether it
+  falls before or after the command port closes is free. Pairs accepted before
+  cap_ready falls are discarded.
+* A flush cycle acknowledged while the core reset lasts is repeated. Between two
+  cycles cap_ready can reopen for a few clk_sample cycles, and pairs accepted
+  then may be discarded by the next cycle. A block armed after the reset
+  therefore starts with the first pair accepted after the last flush cycle.
 * The sample domain is not reset otherwise.
 
 Sample reset alone
@@ -483,15 +496,17 @@ Sample reset alone
 
 A reset of clk_sample's domain has the following effects.
 
-* cap_ready goes low and stays low until the flush has ended.
+* cap_ready goes low and stays low until the flush has ended. Once cap_ready is
+  seen high after the release, that reset's flush has ended, and the reset does
+  not flush the FIFO again. Pairs accepted from then on are not lost to it.
 * Both FIFO halves are flushed.
 * A capture in progress is abandoned. The block record keeps its chain, and the
   next ADAPT is answered with no_block and that chain.
 * A complete block, a running adaptation, the command port and the output
   stream are not affected.
-* A CAPTURE accepted shortly before the core side sees the sample reset may be
-  abandoned with it or may survive it, and the order is free. A following ADAPT
-  shows which through no_block.
+* A CAPTURE accepted while rst_sample_n is low, or up to 32 clk_core cycles
+  after its release, may be abandoned with the reset or may survive it. A
+  following ADAPT shows which through no_block.
 
 First cycle after a reset
 =========================
@@ -499,7 +514,8 @@ First cycle after a reset
 After a core reset, a command word offered in the first cycle after rst_core_n
 rises is accepted once cmd_ready rises, and is decoded against the defaults. A
 CAPTURE there arms a capture whose block starts with the first pair accepted
-after the flush. An ADAPT there is answered with no_block and chain 0.
+after the last flush cycle. An ADAPT there is answered with no_block and
+chain 0.
 
 After a sample reset, a pair offered in the first clk_sample cycle after
 rst_sample_n rises is accepted once cap_ready rises. It is stored as the first
@@ -545,6 +561,6 @@ discards those pairs.
 Scan
 ====
 
-scan_in[0] and scan_out[0] are the chain on clk_sample, and bits 1 to 19 the
-chains on clk_core. scan_en and scan_mode select the modes given in
+Bits 0 and 1 of scan_in and scan_out are the chains on clk_sample, and bits 2
+to 31 the chains on clk_core. scan_en and scan_mode select the modes given in
 "dpd_adapter specification", section "Test modes", and both are 0 in use.

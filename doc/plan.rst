@@ -25,7 +25,7 @@ sample clock clk_sample         491.52 MHz (2034.505 ps), asynchronous
 lanes (parameter LANES)         4, accepted 4 to 6
 memories                        18 fakeram_256x64, used as nine 256 x 128 pairs
 adaptation at N 256, K 4, S 13  35,817 cycles (32.39 us), limit 36,000
-logic                           about 55,000 cells (estimate)
+logic                           about 100,000 cells, limit 100,000
 ==============================  ===============================================
 
 
@@ -230,7 +230,9 @@ Diagonal floor and reciprocals
 ==============================
 
 Row i is skipped when term i is disabled or ``re(Gn(i,i)) < 64``. The diag_floor
-flag is set when the row of an enabled term is skipped. For a kept row,
+flag is set when the row of an enabled term is skipped. At the normal drive of
+-11 dBFS the order-7 rows can sit under the floor, so diag_floor is often set on
+valid sets. For a kept row,
 ``d = re(Gn(i,i))`` (64 to 131,071), ``q(i) = floor(log2 d)`` and
 ``rcp(i) = floor(2^(q(i)+18) / d)``, so 2^17 < rcp(i) <= 2^18. A serial divider
 computes the 16 reciprocals during the Gram pass, once the diagonal entries are
@@ -271,6 +273,13 @@ Otherwise ``Pw = ar0^2 + ai0^2`` (> 0), ``qP = floor(log2 Pw)`` and
 
 after which b(0) is set to (8192, 0). A clamp here sets the saturation flag,
 except for b(0).
+
+The check does not reject a half-sample misalignment at the workload's bandwidth
+of 0.2 of the sample rate for any S from 8 to 32, because the first sweeps put
+almost the whole response on tap 0. It does reject one at 0.4 of the sample
+rate, which is the bandwidth of the misaligned test vectors (section "Fit check
+under a half-sample misalignment"). The fractional alignment of the front end is
+therefore what keeps a misaligned feedback out of the fit.
 
 Inversion
 =========
@@ -347,9 +356,9 @@ total                                                                    35,817
 ===============================  ===================================  =========
 
 The output phase begins in cycle start_out. Word w (0 to 15) is offered from
-cycle start_out + w on and, with coef_ready high, accepted in that cycle. The status word is accepted in
-cycle start_out + 16, the last cycle of the phase. Cycles with coef_ready low
-only add to the count.
+cycle start_out + w on and, with coef_ready high, accepted in that cycle. The
+status word is accepted in cycle start_out + 16, the last cycle of the phase.
+Cycles with coef_ready low only add to the count.
 
 A rejected fit stops after the normalization phase and sends the status word
 alone, so adapt_cycles = 16 + (N + 16) + Gram pass + model solve + 48 + 1, which
@@ -362,8 +371,8 @@ diagonal entries come first, so they are all summed after ceil(16 / LANES)
 groups. Target-pass group g holds entries 152 + LANES * g + k.
 
 The lane count changes only the two passes. The totals at N = 256, K = 4 and
-S = 13 for each lane count are listed below. LANES = 3 misses the 36,000-cycle limit and is
-not accepted.
+S = 13 for each lane count are listed below. LANES = 3 misses the 36,000-cycle
+limit and is not accepted.
 
 =====  ======
 LANES  cycles
@@ -384,14 +393,16 @@ Units
 =====
 
 The design is one flat level with top module dpd_adapter. Eighteen macros and
-about 55,000 cells can be routed flat in one run, and a hardened partition would
-add a second insertion delay under the clock's limit. Macros sit behind
+about 100,000 cells can be routed flat in one run, and a hardened partition
+would add a second insertion delay under the clock's limit. Macros sit behind
 dpd_sram_pair, clock gates behind dpd_clock_gate (the ICGx1_ASAP7_75t_R cell)
 and synchronizers behind dpd_sync (two flops, parameter WIDTH). dpd_mult is a
-signed multiplier registered twice. The flow finds objects by the instance names below.
+signed multiplier registered twice. The flow finds objects by the instance names
+below.
 
-The units and their first cell estimates are listed below. The last column is
-filled with the counts of the first synthesis, which replace the estimates.
+The units are listed below with their first estimates and the counts of the
+first synthesis at LANES = 4 (cells, submodules included). That synthesis mapped
+ripple-carry adders, and its counts are not final.
 
 .. list-table::
    :header-rows: 1
@@ -408,64 +419,87 @@ filled with the counts of the first synthesis, which replace the estimates.
      - dpd_reset
      - reset synchronizers of both domains
      - not estimated
-     - pending
+     - 19
    * - capture buffer
      - u_capture
      - dpd_capture
      - asynchronous FIFO (8 x 64 bits, Gray pointers), flush handshake, word
        packing, reference and feedback writes
      - 3,000
-     - pending
+     - 4,341
    * - sequencer
      - u_sequencer
      - dpd_sequencer
      - command decoder, staging and working configuration, phase control,
        output formatter and status
      - 3,000
-     - pending
+     - 3,601
    * - operand window
      - u_window
      - dpd_window
      - 16 terms, y and t, history
      - with the lanes
-     - pending
+     - 10,316
    * - basis generator
      - u_basis
      - dpd_basis
      - m2, psi3, psi5, psi7 with two-stage multipliers, shared by the basis
        pass and the inversion
      - 13,000
-     - pending
+     - 13,212
    * - lane array
      - g_lane[k].u_lane
      - dpd_lane x LANES
      - complex multiply-accumulate in the three-multiply form, 40-bit
        accumulator
      - 7,000 a lane
-     - pending
+     - 10,772 a lane
    * - residual and update
      - u_update
      - dpd_update
      - normalization shifter, divider, reciprocal multiply, residual and
-       update, scale factors
+       update, scale factors, with their multipliers
      - 6,000
-     - pending
+     - 16,923
    * - memory interfaces
      - u_mem_ref ... u_mem_gram
      - dpd_sram_pair x 9
      - input registers, read registers
      - 2,400
-     - pending
+     - 537 a pair
+   * - top level
+     - dpd_adapter
+     -
+     - memory port selects, buffers that synthesis adds at the top
+     - not estimated
+     - 14,260
    * - total at LANES = 4
      -
      -
      -
      - 55,400
-     - pending
+     - 110,593
 
-LANES is 4 unless synthesis shows that 5 or 6 lands nearer the planned 50,000
-cells. If LANES = 4 is above that size, the planned size is corrected here and no
-function is cut.
+The planned size of about 50,000 cells could not be met without cutting
+function, so it is corrected to about 100,000 cells. The locked ceiling of the
+specification is 100,000 cells, and sign-off admits 1.5 times that figure at
+synthesis. The size is set by the following:
+
+* three 19 x 19 multipliers in every lane,
+* ten multipliers in the basis generator,
+* the reciprocal and scale multipliers of the update unit,
+* 267 flops in each of the nine memory interfaces (138 input, 128 read and the
+  read flag),
+* the 512 flops of the FIFO storage,
+* an inverter on every DFFHQN flop, because the ASAP7 scan flops have only a QN
+  output.
+
+With prefix adders and Booth multipliers the synthesis counted 106,306 cells and
+10,501 flops. After the timing changes of the RTL (registered operand selects,
+coef_ready decoupled from the datapath, the lane's load value taken at the
+product's cycle) it counts 99,608 cells and 9,734 flops. LANES stays at 4,
+because every further lane adds about 10,800 cells and would take the block past
+the ceiling.
 
 
 ========
@@ -547,9 +581,12 @@ is on clk_core. The two clocks are asynchronous.
 
 Every flop has a synchronous reset, because the ASAP7 scan flops have no
 asynchronous one. Each reset is synchronized in its own domain for assertion and
-for release. In dpd_reset, rst_X_n passes a two-flop synchronizer, a register
-that gives port_reset_X, and one more register that gives logic_reset_X. The
-handshake outputs are ANDs of flop outputs,
+for release. In dpd_reset, rst_X_n passes a two-flop synchronizer and one more
+stage register. port_reset_X is registered from the OR of the synchronizer
+output and the stage, and logic_reset_X is registered from the stage. The port
+reset therefore asserts one cycle before the logic reset and releases with it,
+so a reset seen for a single cycle still closes the ports for as long as the
+logic is in reset. The handshake outputs are ANDs of flop outputs,
 
 ::
 
@@ -557,16 +594,31 @@ handshake outputs are ANDs of flop outputs,
    coef_valid = coef_valid_q & ~port_reset_core
    cap_ready  = cap_ready_q  & ~port_reset_sample & ~flush_sample
 
-so the ports close on a clock edge one cycle before the logic enters reset, and
-the logic leaves reset one cycle before a port can open again. The core reset is
-also synchronized into the sample domain and the sample reset into the core
-domain, both for the FIFO flush. scan_mode = 1 holds port_reset_X and
-logic_reset_X at 0. The reset flops stay out of the scan chains.
+and the flops behind cmd_ready and coef_valid are cleared by the logic reset,
+so these ports open one cycle after the logic is released at the earliest.
+cap_ready stays low until the FIFO flush has ended. The sample domain's logic
+reset is also synchronized into clk_core for the FIFO flush. The core reset
+reaches the sample domain only as the flush request. scan_mode = 1 holds
+port_reset_X and logic_reset_X at 0. The reset synchronizer flops stay out of the
+scan chains.
 
-After a reset of either domain, each FIFO half stays flushed until it has seen
-the other half's flushed state through a synchronizer, so the two flush
-intervals overlap and both pointers are zero together. The behaviour seen at the
-ports is given in "dpd_adapter interface", section "Resets".
+A flush is one four-phase cycle of a request from the core half and an
+acknowledgement from the sample half. The core half stops popping and holds its
+read pointer at zero from a core reset or a sample reset seen in clk_core until
+one cycle after a counted cycle has ended. The sample half holds its write
+pointer at zero and cap_ready low while it sees the request, and after its own
+reset it also keeps cap_ready low until it has acknowledged a request.
+
+Both halves count the same cycle. The sample half counts no request seen during
+its own reset or in the cycle after it, nor a request it acknowledged before
+that reset. The core half repeats a cycle only when the sample half did not
+count it, that is when the acknowledgement arrived while a reset was still seen
+in clk_core. This relies on clk_sample being slower than clk_core, so that an
+acknowledgement sent before a sample reset reaches the core before the end of
+that reset does, and one sent after it arrives later. With one cycle of
+uncertainty in each synchronizer the margin is 2 x (2,034.505 - 904.224) ps,
+about 2.26 ns. The behaviour seen at the ports is given in "dpd_adapter
+interface", section "Resets".
 
 The signals that cross between the domains are listed below. Nothing else
 crosses. Arming is done in the core domain, which counts the pairs it pops, so
@@ -578,14 +630,16 @@ the sample side never needs N.
 
    * - crossing
      - scheme
-   * - rst_core_n, rst_sample_n, each into both domains
-     - reset synchronizer (two flops)
+   * - rst_core_n into clk_core, rst_sample_n into clk_sample
+     - two-flop synchronizer and two registers (dpd_reset)
+   * - sample-domain logic reset into clk_core
+     - two-flop synchronizer
+   * - flush request to the sample half, acknowledgement to the core half
+     - two-flop synchronizer each
    * - FIFO write pointer to core, read pointer to sample
      - Gray code, two-flop synchronizer
    * - FIFO data to core
      - qualified by the synchronized write pointer
-   * - flushed state of each FIFO half to the other
-     - two-flop synchronizer
 
 
 ==========
@@ -601,9 +655,10 @@ func   0        0          clk_core 904.224 ps, clk_sample 2034.505 ps
 shift  1        1          both 10 ns from the tester
 =====  =======  =========  ============================================
 
-The design is fully scanned. Each chain stays inside one clock domain and holds
-at most 400 flops. Chain 0 is on clk_sample and chains 1 to 19 on clk_core, so
-scan_in and scan_out are 20 bits wide. The RTL ties scan_out to 0 and the flow
+The design is fully scanned with 32 chains, so scan_in and scan_out are 32 bits
+wide. Each chain stays inside one clock domain and holds at most 400 flops.
+Chains 0 and 1 are on clk_sample, because the FIFO storage alone is 512 flops,
+and chains 2 to 31 on clk_core. The RTL ties scan_out to 0 and the flow
 stitches the chains. The ASAP7 scan flop (SDFH) has only a QN output, so the
 chains invert.
 
@@ -618,7 +673,9 @@ Floorplan
 
 The floorplan is derived from the cell estimate of section "Units". The first
 synthesis sizes it again and sets the die, so the figures below follow the
-estimate and will change with it.
+estimate and will change with it. The first synthesis counts about twice the
+estimated cells, so the core grows at the same 52% utilization and 3:2 outline,
+and the least core width given below no longer binds.
 
 Sizes
 =====
@@ -709,13 +766,13 @@ west   clk_sample, rst_sample_n, cap_*                 68  band, 79.9 um
 north  clk_core, rst_core_n                             2  centre, 2 um
 north  cmd_*                                           34  gap, 16.0 um
 east   coef_*                                          66  band, 79.9 um
-south  scan_en, scan_mode, scan_in, scan_out           42  4.4 um
+south  scan_en, scan_mode, scan_in, scan_out           66  24.3 um
 =====  ============================================  ====  ===================
 
 The band's pins lie between the halos of the macro rows. The east pins cross the
 gram column on M6, above its M1 to M4 blockage. The scan pins lie between the
-south row's east end and the gram column, which at the estimate holds 42 pins at
-two M5 tracks (4.0 um) with little to spare.
+south row's east end and the gram column, where the 66 pins at two M5 tracks
+take 6.3 um.
 
 Layers and grid
 ===============
