@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------
+# backend.mk  clock tree, routing, final views, ECO and checks
+# ---------------------------------------------------------------
+# Included by the Makefile after its stage macro and folders.
+
+PLACED      ?= $(BUILD)/9_detail_place.odb
+FINAL       := $(BUILD)/final
+ECO_FINAL   := $(BUILD)/eco_final
+VIEWS       := $(BUILD)/views
+CHECKS      := $(BUILD)/checks
+DESIGN      := dpd_adapter
+
+FLOW_LIBS_TYPICAL = $(subst _SS_,_TT_,$(FLOW_LIBS_SLOW))
+FLOW_CELL_GDS     = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export FLOW_CELL_GDS
+export FLOW_SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
+
+BACKEND_COMMON = flow/scripts/corners.tcl
+
+# Options of every setup repair. Far from closure the repair can run for
+# hours, so a run may bound it, for example with -repair_tns 0
+# -max_iterations 200 -skip_last_gasp (the last-gasp pass aborts on its
+# journal once the iterations are cut short).
+export FLOW_SETUP_REPAIR ?= -repair_tns 100
+
+.PHONY: cts shift_hold route final eco eco_final views \
+        check-clock check-vt check-four-state check-scan check-cases
+
+# =============================================================
+# Clock tree and routing
+# =============================================================
+$(eval $(call stage,10_cts,$(PLACED),cts,$(FLOW_DONT_USE),$(BACKEND_COMMON)))
+$(eval $(call stage,11_shift_hold,$(BUILD)/10_cts.odb,shift_hold,$(FLOW_DONT_USE),$(BACKEND_COMMON) constraints/shift.sdc))
+$(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_DONT_USE),$(BACKEND_COMMON)))
+
+cts:        $(BUILD)/10_cts.odb
+shift_hold: $(BUILD)/11_shift_hold.odb
+route:      $(BUILD)/12_route.odb
+
+# =============================================================
+# Final database, netlist, parasitics and GDS
+# =============================================================
+# folder, routed database
+define final_stage
+$(1)/$(DESIGN).gds: $(2) flow/scripts/final.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(1).partial
+	FLOW_INPUT=$(2) FLOW_RESULTS=$(1).partial \
+	    openroad -no_splash -exit flow/scripts/final.tcl 2>&1 | tee $(LOGS)/$(notdir $(1)).log
+	rm -rf $(1)
+	mv $(1).partial $(1)
+endef
+
+$(eval $(call final_stage,$(FINAL),$(BUILD)/12_route.odb))
+final: $(FINAL)/$(DESIGN).gds
+
+# =============================================================
+# ECO
+# =============================================================
+# A scripted change on the routed database. It reads the sign-off
+# parasitics when given (ECO_SPEF_SLOW, ECO_SPEF_FAST), else the final
+# stage's own, and its result goes through the final stage again.
+# ECO_REPAIRS lists the repairs (hold, setup) and ECO_SDC the mode.
+ECO_SPEF_SLOW ?= $(FINAL)/$(DESIGN).spef
+ECO_SPEF_FAST ?= $(FINAL)/$(DESIGN).spef
+ECO_SDC       ?= $(CURDIR)/constraints/func.sdc
+ECO_REPAIRS   ?= hold
+
+$(BUILD)/13_eco.odb: $(FINAL)/$(DESIGN).gds flow/scripts/eco.tcl $(BACKEND_COMMON)
+	@mkdir -p $(LOGS) $(REPORTS)
+	FLOW_INPUT=$(FINAL)/$(DESIGN).odb FLOW_OUTPUT=$@.partial FLOW_SDC=$(ECO_SDC) \
+	    FLOW_SPEF_SLOW=$(ECO_SPEF_SLOW) FLOW_SPEF_FAST=$(ECO_SPEF_FAST) FLOW_ECO_REPAIRS="$(ECO_REPAIRS)" \
+	    openroad -no_splash -exit flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/13_eco.log
+	mv $@.partial $@
+
+$(eval $(call final_stage,$(ECO_FINAL),$(BUILD)/13_eco.odb))
+eco:       $(BUILD)/13_eco.odb
+eco_final: $(ECO_FINAL)/$(DESIGN).gds
+
+# =============================================================
+# Hand-off views
+# =============================================================
+# Each Liberty view is written in a session with one corner loaded.
+VIEW_SOURCE ?= $(FINAL)
+
+define timing_view
+$(VIEWS)/$(DESIGN)_$(1).lib: $(VIEW_SOURCE)/$(DESIGN).gds flow/scripts/timing_view.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	FLOW_INPUT=$(VIEW_SOURCE)/$(DESIGN).odb FLOW_SPEF=$(VIEW_SOURCE)/$(DESIGN).spef \
+	    FLOW_VIEW_CORNER=$(1) FLOW_VIEW_LIBS="$(2)" FLOW_RESULTS=$(VIEWS) \
+	    openroad -no_splash -exit flow/scripts/timing_view.tcl 2>&1 | tee $(LOGS)/view_$(1).log
+endef
+
+$(eval $(call timing_view,slow,$(FLOW_LIBS_SLOW)))
+$(eval $(call timing_view,typical,$(FLOW_LIBS_TYPICAL)))
+$(eval $(call timing_view,fast,$(FLOW_LIBS_FAST)))
+
+views: $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
+	cp $(foreach kind,gds lef v spef def,$(VIEW_SOURCE)/$(DESIGN).$(kind)) $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	rm -f $(VIEWS)/$(DESIGN)_view.sdc
+	ls -l $(VIEWS)
+
+# =============================================================
+# Own checks
+# =============================================================
+CHECK_SOURCE ?= $(FINAL)
+
+check-clock: $(CHECK_SOURCE)/$(DESIGN).gds
+	scripts/check_clock --odb $(CHECK_SOURCE)/$(DESIGN).odb --spef $(CHECK_SOURCE)/$(DESIGN).spef \
+	    --sdc constraints/func.sdc --libs "$(FLOW_LIBS_SLOW)" --work $(CHECKS)/clock
+
+check-vt: $(CHECK_SOURCE)/$(DESIGN).gds
+	scripts/check_vt $(CHECK_SOURCE)/$(DESIGN).v
+
+check-four-state: $(CHECK_SOURCE)/$(DESIGN).gds
+	scripts/check_four_state $(CHECK_SOURCE)/$(DESIGN).v --work $(CHECKS)/four_state
+
+check-scan: $(CHECK_SOURCE)/$(DESIGN).gds
+	scripts/check_scan $(CHECK_SOURCE)/$(DESIGN).v --work $(CHECKS)/scan
+
+# Each check must fail on its bad input.
+check-cases:
+	! scripts/check_clock --report tests/cases/clock_arrivals_late.rpt
+	! scripts/check_vt tests/cases/vt_slvt_heavy.v
+	! scripts/check_four_state tests/cases/four_state_unknown_ready.v --work $(CHECKS)/case_four_state
+	! scripts/check_scan tests/cases/scan_broken_chain.v --work $(CHECKS)/case_scan

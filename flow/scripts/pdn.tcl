@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------
+# pdn.tcl  power grid on M8 and M9 with stacks to rails
+# ---------------------------------------------------------------
+read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+
+# =============================================================
+# Supply nets
+# =============================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# =============================================================
+# Core grid
+# =============================================================
+# Rails on M1 and M2 follow the rows. M9 straps cross them, so each strap
+# reaches every rail through a via stack; the stacks are held to two cuts
+# across to keep M3 to M7 open for signals. The M9 straps are the block's
+# supply pins. Every stack takes the 0.114 um cut pitch of the M8 to M9
+# arrays, because pdngen's default puts V6 cuts 34 nm apart where the GDS
+# check wants 45, and a pitch of 0.078 would bring V8 cuts under 57 nm.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+
+# M8 ties the M9 straps together. It stands in a grid of its own because
+# pdngen takes M8 for the layer that feeds the M2 rails when both share a
+# grid, and then fails to repair channels between every pair of M8 straps.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# Default M8 to M9 arrays break the cut spacing of the GDS check.
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# =============================================================
+# SRAM grid
+# =============================================================
+# The macros' M4 supply bars reach the M9 straps above them by stacks,
+# with the same cut pitch.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+    -halo [lrepeat 4 $::env(FLOW_MACRO_HALO)]
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+
+pdngen
+
+# =============================================================
+# Supply check
+# =============================================================
+# Every supply pin must be on its net and every net in one piece.
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+            incr loose
+        }
+    }
+}
+if {$loose} {
+    error "pdn: $loose supply pins are on no net"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $::env(FLOW_OUTPUT)
