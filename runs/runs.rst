@@ -1,0 +1,14 @@
+####
+Runs
+####
+
+Each row is one run of the flow that decided something, with its record
+beside this file. Slack is at the slow corner on clk_core, hold at the corner
+named, and area is standard cells after the last stage reached.
+
+=========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
+run        RTL      stage reached     WNS (ps)   TNS (ns)     hold (ps)    overflow  DRC    area (um2)   record
+=========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
+run3       3e89921  detailed place    -777       -160.7       +18.7 ideal  0 (GRT)   n/a    13,301 synth first_placement.rst
+run4       acc5ef8  detailed place    -15.0      -0.84        +20.8 ideal  n/a       n/a    14,622       second_placement.rst
+=========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================

@@ -1,0 +1,88 @@
+# dpd_adapter
+
+dpd_adapter is the direct-learning predistortion adapter of a 5G massive-MIMO
+radio unit. One adapter serves the unit's 16 transmit chains in turn: it
+captures a block of reference and feedback samples on the 491.52 MHz sample
+clock, fits a memory-polynomial model of the power amplifier, inverts it
+sample by sample, fits the predistorter to the inverse and writes 16 complex
+coefficients and a status word into the chain's actuator. It is built on
+ASAP7 at 1.10592 GHz as one flat block with eighteen fakeram_256x64 macros,
+used as nine 256 x 128 pairs because the current memory release withdraws the
+256x128 shape.
+
+![placed layout](runs/placed.png)
+
+The design is **not signed off**. It has been taken to detailed placement;
+the clock tree, routing, GDS and a whole `signoff` run are still to come (see
+Status).
+
+## Targets and results
+
+The targets are the specification's (doc/plan.rst); the measured figures name
+the run or commit that gave them.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -15.0 ps, TNS -0.84 ns, ideal clocks, placement parasitics | run4, runs/second_placement.rst |
+| sample clock | 2034.505 ps | met at placement | run4 |
+| hold, FF corner | 8 ps uncertainty | +20.8 ps with ideal clocks at SS; FF not run yet | run4 |
+| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, commit acc5ef8 |
+| count against the reference model | equal | 35,817 = 35,817 | bench, commit acc5ef8 |
+| size | about 50,000 cells, ceiling 100,000 | 99,575 cells at synthesis | run4 (planned size corrected in doc/plan.rst) |
+| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes on run4's netlist |
+| SLVT share | at most 28% of cells | 1.9% | run4 placed database |
+| outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 51.8% | run4 floorplan |
+| core clock insertion | at most 350 ps | not run yet | |
+| static IR drop | at most 3% per rail | not run yet | |
+| DRC, LVS | clean | not run yet | |
+
+## Status
+
+Closed: the specification, the bit-exact and cycle-exact reference model, the
+full RTL, and the testbench. `signoff run signoff/dpd_adapter.toml --only
+lock,design,bench,coverage,mutants` passes: 12 bench runs, line and branch
+coverage above 99%, mutants 29 of 30 and 20 of 20 in control logic. The one
+survivor, `g_lane[3].u_lane.sub_d3` stuck at 0, is a register that no input
+can set, because lanes 1 to 3 never subtract.
+
+Open: the clock tree, routing, GDS, hand-off views and a whole sign-off run in
+both modes. The design is larger than planned (about 100,000 cells against
+about 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
+half-sample feedback misalignment at the workload's bandwidth (doc/convergence.rst).
+The design is flat, so the requirement for flat timing across a hierarchy does
+not apply.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
+| `make final` | clock tree, routing and the final database, netlist, SPEF and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | every stage from a clean checkout, then `signoff` and the project's own checks |
+| `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases |
+
+build/ may be a link to a folder under /var/cache; nothing in it is committed.
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off
+(only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and
+Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy and pytest.
+.ci/run installs what the distribution provides.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the Verilog, one module per file |
+| tb/ | the self-checking testbench and simulation models of the clock gate and SRAM |
+| model/ | the reference model, the PA model, the vector generator and the convergence study |
+| tests/ | vectors (tests/cases) and the harnesses of the own checks |
+| constraints/ | SDC for the functional and scan-shift modes |
+| flow/ | kit set-up, synthesis settings and the project's Tcl stages |
+| scripts/ | the own checks |
+| signoff/ | the sign-off configuration, the specification's limits and open items |
+| doc/ | the specification, interface and review table |
+| runs/ | the runs table, run records and pictures |
