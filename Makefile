@@ -32,7 +32,7 @@ export FLOW_SDC     = $(CURDIR)/constraints/func.sdc
 export FLOW_REPORTS = $(CURDIR)/$(REPORTS)
 
 .PHONY: all kit synth floorplan taps scan pdn place scan_stitch resize detail_place \
-        ci ci-signoff ci-flow ci-early ci-floorplan check-shapes power-sources picture clean FORCE
+        ci ci-model ci-signoff ci-flow ci-early ci-floorplan check-shapes power-sources picture clean FORCE
 all: detail_place
 
 # =============================================================
@@ -130,10 +130,13 @@ picture: $(BUILD)/9_detail_place.odb
 # =============================================================
 # Continuous integration
 # =============================================================
-ci: ci-signoff ci-flow ci-early ci-floorplan
+ci: ci-model ci-signoff ci-flow ci-early ci-floorplan
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(FLOW_THREADS)
 
 ci-flow: $(BUILD)/7_scan_stitch.odb check-shapes
 
