@@ -32,7 +32,7 @@ export FLOW_SDC     = $(CURDIR)/constraints/func.sdc
 export FLOW_REPORTS = $(CURDIR)/$(REPORTS)
 
 .PHONY: all kit synth floorplan taps scan pdn place scan_stitch resize detail_place \
-        ci ci-model ci-signoff ci-flow ci-early ci-floorplan check-shapes power-sources picture clean FORCE
+        signoff ci ci-model ci-signoff ci-flow ci-early ci-floorplan check-shapes power-sources picture clean FORCE
 all: detail_place
 
 # =============================================================
@@ -145,6 +145,14 @@ ci-early: $(BUILD)/7_scan_stitch.odb
 
 ci-floorplan: $(BUILD)/7_scan_stitch.odb
 	scripts/check_floorplan $<
+
+# =============================================================
+# Sign-off
+# =============================================================
+# Every stage from synthesis to the GDS and the hand-off views, the own
+# checks, then the whole sign-off run; make stops at the first failure.
+signoff: final views check-cases check-vt check-four-state check-scan check-clock
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(FLOW_THREADS)
 
 clean:
 	rm -rf $(BUILD) $(ORFS_WORK)

@@ -12,8 +12,9 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. It has been taken to detailed placement;
-the clock tree, routing, GDS and a whole `signoff` run are still to come (see
+The design is **not signed off**. It has been taken through detailed
+placement and a first clock tree, whose insertion misses the specification's
+350 ps; routing, the GDS and a whole `signoff` run are still to come (see
 Status).
 
 ## Targets and results
@@ -23,16 +24,16 @@ the run or commit that gave them.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -15.0 ps, TNS -0.84 ns, ideal clocks, placement parasitics | run4, runs/second_placement.rst |
+| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -15.0 ps at placement (ideal clocks), -39.2 ps after the clock tree | run4, runs/second_placement.rst |
 | sample clock | 2034.505 ps | met at placement | run4 |
-| hold, FF corner | 8 ps uncertainty | +20.8 ps with ideal clocks at SS; FF not run yet | run4 |
+| hold, FF corner | 8 ps uncertainty | -8.3 ps after the clock tree and 10,624 hold buffers | run4 clock tree |
 | adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, commit acc5ef8 |
 | count against the reference model | equal | 35,817 = 35,817 | bench, commit acc5ef8 |
 | size | about 50,000 cells, ceiling 100,000 | 99,575 cells at synthesis | run4 (planned size corrected in doc/plan.rst) |
 | withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes on run4's netlist |
 | SLVT share | at most 28% of cells | 1.9% | run4 placed database |
 | outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 51.8% | run4 floorplan |
-| core clock insertion | at most 350 ps | not run yet | |
+| core clock insertion | at most 350 ps (320 ps to 350 ps by design) | 229 ps to 599 ps, missed | run4 clock tree, runs/first_clock_tree.rst |
 | static IR drop | at most 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
