@@ -141,8 +141,8 @@ def case_gain_phase():
 
 
 def case_overflow():
-    """Full-scale tone at N 1,021 and corner samples at N 256 (40-bit Gram limits)."""
-    session = Session("overflow", "Full-scale tone at N 1021 (K 1, S 2), then corner samples at N 256, chain 7.")
+    """Full-scale tone at N 1,021, corner samples at N 256 (40-bit Gram limits), correlation clamp."""
+    session = Session("overflow", "Full-scale tone at N 1021 (K 1, S 2), then corner samples at N 256, then feedback 31 dB over a -40 dBFS reference at loop phase 0, 90, 180, 270 degrees, N 64 (P 1, M 1), chain 7.")
     pa = PowerAmplifier(PA_MILD)
 
     length = 1021
@@ -167,6 +167,25 @@ def case_overflow():
     for record in session.records:
         gram = record["result"].detail["gram"]
         assert all(gram[i][0] >= 0 for i in range(16))
+
+    # A loop gain of 36 (31 dB) lifts one part of c_y(0) >>> sG past the
+    # 22-bit limit, a different part and side for each quarter turn of loop
+    # phase. That clamp is the only one flagged in each set.
+    signal = transmit_signal(SIGNAL_LENGTH, -40.0, seed=81)
+    limit = (1 << 21) - 1
+    for quarter in range(4):
+        chain = Chain(7, signal, PowerAmplifier(PA_MILD), gain=36.0, phase=quarter * np.pi / 2,
+                      noise_dbfs=-65.0, seed=82 + quarter)
+        commands = ([set_model(1, 1, 1, 2), set_block(64, 0)] if quarter == 0 else []) + [capture(7)]
+        result = session.adapt(commands, chain.capture(64, 0, 300))
+        detail = result.detail
+        shifted = [value >> detail["sG"] for value in detail["gram"][136]]
+        part = quarter % 2
+        sign = 1 if quarter < 2 else -1
+        assert sign * shifted[part] > limit and detail["cn_y"][0][part] == sign * limit
+        assert abs(shifted[1 - part]) < limit
+        assert result.flags.saturation and result.flags.valid, result.flags.names()
+        assert all(abs(value) < (1 << 17) - 1 for pair in detail["coefficients"] for value in pair)
     return session
 
 

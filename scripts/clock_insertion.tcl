@@ -34,11 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Registers on port paths
 # Registers that capture the clock's input ports or launch its output
-# ports, found from the timing paths.
+# ports are found from the timing paths. Path objects live only until
+# the next search, so each search is read at once.
 set inputs  [get_ports $::env(CHECK_PORTS) -filter "direction == input"]
 set outputs [get_ports $::env(CHECK_PORTS) -filter "direction == output"]
-# Path objects live only until the next search, so each search is read
-# at once.
 array set on_port_path {}
 proc mark_registers {paths} {
     global on_port_path
