@@ -497,8 +497,11 @@ Sample reset alone
 A reset of clk_sample's domain has the following effects.
 
 * cap_ready goes low and stays low until the flush has ended. Once cap_ready is
-  seen high after the release, that reset's flush has ended, and the reset does
-  not flush the FIFO again. Pairs accepted from then on are not lost to it.
+  seen high at or after the fifth clk_sample edge after the release, that
+  reset's flush has ended, and the reset does not flush the FIFO again. Pairs
+  accepted from then on are not lost to it. A pulse shorter than two clk_sample
+  periods may be taken at a single edge, and a pair accepted while cap_ready is
+  still high just after such a pulse may be discarded.
 * Both FIFO halves are flushed.
 * A capture in progress is abandoned. The block record keeps its chain, and the
   next ADAPT is answered with no_block and that chain.

@@ -609,16 +609,19 @@ one cycle after a counted cycle has ended. The sample half holds its write
 pointer at zero and cap_ready low while it sees the request, and after its own
 reset it also keeps cap_ready low until it has acknowledged a request.
 
-Both halves count the same cycle. The sample half counts no request seen during
-its own reset or in the cycle after it, nor a request it acknowledged before
-that reset. The core half repeats a cycle only when the sample half did not
-count it, that is when the acknowledgement arrived while a reset was still seen
-in clk_core. This relies on clk_sample being slower than clk_core, so that an
-acknowledgement sent before a sample reset reaches the core before the end of
-that reset does, and one sent after it arrives later. With one cycle of
-uncertainty in each synchronizer the margin is 2 x (2,034.505 - 904.224) ps,
-about 2.26 ns. The behaviour seen at the ports is given in "dpd_adapter
-interface", section "Resets".
+Both halves count the same cycle. While its port reset is asserted and for
+four clk_sample cycles after it, the sample half holds its acknowledgement high
+without counting it. That gives every handshake flop a defined value after a
+reset and makes the core half drop any request it had in flight. The four
+cycles let such a stale request leave the sample half's synchronizer before
+the acknowledgement may fall (margin 3 x 2,034.505 - 4 x 904.224 ps, about
+2.5 ns). The core half keeps its flush start one core cycle past the end of the
+sample reset seen in clk_core, so the forced acknowledgement is never counted
+there either (margin 2,034.505 - 904.224 ps, about 1.13 ns), and it repeats a
+cycle only when the sample half did not count it. These margins assume one
+cycle of uncertainty in each synchronizer and rely on clk_sample being slower
+than clk_core. Both domains must be reset once after power-up. The behaviour
+seen at the ports is given in "dpd_adapter interface", section "Resets".
 
 The signals that cross between the domains are listed below. Nothing else
 crosses. Arming is done in the core domain, which counts the pairs it pops, so

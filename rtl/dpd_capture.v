@@ -7,7 +7,9 @@ module dpd_capture (
     // sample side
     input  wire         clk_sample,
     input  wire         port_reset_sample,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         logic_reset_sample,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         cap_valid,
     output wire         cap_ready,
     input  wire [63:0]  cap_data,
@@ -40,13 +42,15 @@ module dpd_capture (
     // half reads it.
     //
     // Both halves must count the same cycle for a sample reset, or a second
-    // flush would discard pairs accepted after the first. The sample half
-    // acknowledges no request during its reset or in the cycle after it, and
-    // does not count a request it acknowledged before the reset. The core half
-    // keeps the restart until an acknowledgement arrives after the reset has
-    // ended. Because clk_sample is the slower clock, an acknowledgement sent
-    // before the reset reaches the core before the end of the reset does, and
-    // one sent after it reaches the core later.
+    // flush would discard pairs accepted after the first. A sample reset holds
+    // flush_ack high until four cycles after its end, which gives the handshake
+    // a known state. The core drops any request it sees acknowledged, and
+    // because clk_sample is the slower clock a request raised before the
+    // acknowledgement reached the core has left the sample synchronizer by the
+    // time flush_ack may fall. The sample half counts no acknowledgement it
+    // raised before that. The core half keeps the restart until an
+    // acknowledgement arrives more than one cycle after it has seen the reset
+    // end, so it never counts the one raised at the start of the reset.
 
     wire [3:0] read_gray_synced;
     wire [3:0] write_gray_synced;
@@ -78,18 +82,33 @@ module dpd_capture (
     // ---------------------------------------------------------------
     // sample flush state
     // ---------------------------------------------------------------
-    reg flush_pending;
-    reg flush_sample;
-    reg reset_tail;
+    reg       flush_pending;
+    reg       flush_sample;
+    reg [3:0] reset_tail;
 
+    wire reset_window = port_reset_sample | (|reset_tail);
     wire acknowledge  = core_flush_synced & ~flush_ack;
-    wire pending_next = port_reset_sample | reset_tail | (flush_pending & ~acknowledge);
+    wire pending_next = reset_window | (flush_pending & ~acknowledge);
 
     always @(posedge clk_sample) begin
-        reset_tail    <= logic_reset_sample;
+        if (port_reset_sample) begin
+            reset_tail <= 4'b1111;
+        end else begin
+            reset_tail <= {reset_tail[2:0], 1'b0};
+        end
+    end
+
+    always @(posedge clk_sample) begin
         flush_pending <= pending_next;
-        flush_ack     <= core_flush_synced & (flush_ack | ~pending_next);
         flush_sample  <= port_reset_sample | core_flush_synced | pending_next;
+    end
+
+    always @(posedge clk_sample) begin
+        if (reset_window) begin
+            flush_ack <= 1'b1;
+        end else begin
+            flush_ack <= core_flush_synced & (flush_ack | ~pending_next);
+        end
     end
 
     // ---------------------------------------------------------------
@@ -150,28 +169,20 @@ module dpd_capture (
     // ---------------------------------------------------------------
     reg core_restart;
     reg core_idle;
+    reg sample_reset_late;
 
-    wire flush_start   = logic_reset_core | sample_reset_core;
-    wire start_request = core_restart & ~core_flush & ~flush_ack_synced & ~sample_reset_core;
+    wire flush_start   = logic_reset_core | sample_reset_core | sample_reset_late;
+    wire start_request = core_restart & ~sample_reset_core;
     wire covered       = core_flush & flush_ack_synced & ~flush_start;
     wire core_busy     = flush_start | core_restart | core_flush | flush_ack_synced;
 
-    // In simulation an unknown request at power-up takes the else branch.
-    // That is one of the states the handshake recovers from, so the model
-    // leaves reset defined.
+    // The request is cleared by any acknowledgement, so the flush_ack that a
+    // sample reset holds high also defines it.
     always @(posedge clk_core) begin
-        if (core_flush & ~flush_ack_synced) begin
-            core_flush <= 1'b1;
-        end else if (start_request) begin
-            core_flush <= 1'b1;
-        end else begin
-            core_flush <= 1'b0;
-        end
-    end
-
-    always @(posedge clk_core) begin
-        core_restart <= flush_start | (core_restart & ~covered);
-        core_idle    <= ~core_busy;
+        core_flush        <= ~flush_ack_synced & (core_flush | start_request);
+        core_restart      <= flush_start | (core_restart & ~covered);
+        core_idle         <= ~core_busy;
+        sample_reset_late <= sample_reset_core;
     end
 
     // ---------------------------------------------------------------
