@@ -56,9 +56,25 @@ the clock gates placed at the trunk taps of their loads, and fewer gate domains
 where the RTL allows. The hold buffers are a consequence of the same skew, so
 they should fall with it.
 
+============
+Global route
+============
+
+Global routing on M2 to M7 ended without overflow, at 18.5% of the resources
+(M2 41.2%, M3 30.3%, M4 24.5%) and 842,766 um of wire. With global-route
+parasitics the slow-corner setup read WNS -91.9 ps and TNS -28.2 ns over
+1,194 endpoints before repair, the worst a Booth partial-product register of
+the basis generator. Repair was still running when this record was written,
+and detailed routing had not started::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              680832        280669           41.22%             0 /  0 /  0
+    M3             1357062        411730           30.34%             0 /  0 /  0
+    Total          6100337       1127382           18.48%             0 /  0 /  0
+
 ===========
 Not checked
 ===========
 
-Extraction, the fast-corner setup, IR drop, DRC and LVS were not reached in
-this record.
+Detailed routing, extraction, the fast-corner setup, IR drop, DRC and LVS
+were not reached in this record.

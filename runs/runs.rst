@@ -12,4 +12,5 @@ run        RTL      stage reached     WNS (ps)   TNS (ns)     hold (ps)    overf
 run3       3e89921  detailed place    -777       -160.7       +18.7 ideal  0 (GRT)   n/a    13,301 synth first_placement.rst
 run4       acc5ef8  detailed place    -15.0      -0.84        +20.8 ideal  n/a       n/a    14,622       second_placement.rst
 run4       acc5ef8  clock tree        -39.2      -0.63        -8.3 fast    n/a       n/a    n/a          first_clock_tree.rst
+run4       acc5ef8  global route      -91.9      -28.2        n/a          0         n/a    n/a          first_clock_tree.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
