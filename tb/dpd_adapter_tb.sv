@@ -1648,6 +1648,38 @@ module dpd_adapter_tb;
       cmd_put(set_scale_word(work.scale));
       request(reference);
     end
+
+    // a one-cycle sample reset swept across the flush request of a core reset,
+    // then a CAPTURE once cap_ready has reopened and the block after its handshake
+    for (int step = 0; step < 128; step++) begin
+      fork
+        begin
+          wait_core(8);
+          pulse_core_reset(1, 0.3 + 0.5 * (step % 2), 32'd0);
+        end
+        begin
+          wait_core(step / 8);
+          pulse_sample_reset(1, 0.1 + 0.25 * ((step / 2) % 4));
+        end
+      join
+      wait_capture_reopen();
+
+      // neither reset may flush again, so cap_ready stays high while no pair is offered
+      repeat (32) begin
+        @(negedge clk_sample);
+        if (!cap_ready)
+          fail("cap_ready fell again after the flush of both resets had ended");
+      end
+
+      cmd_put(set_block_word(work.length, work.delay));
+      cmd_put(set_model_word(work));
+      cmd_put(set_step_word(work.step));
+      cmd_put(set_scale_word(work.scale));
+      pending_capture_source = block_source[reference];
+      cmd_put(capture_word(block_chain[reference]));
+      push_block(block_source[reference]);
+      request_stored(reference);
+    end
   endtask
 
   task automatic run_sample_sweep(input int reference);
