@@ -198,7 +198,11 @@ Known limits
 The following limits remain.
 
 * g_lane[3].u_lane.sub_d3 is a register that no input can set, because lanes 1
-  to 3 never subtract. The mutation check therefore leaves it as a survivor.
+  to 3 never subtract. The mutation check sets it aside by its own rule or
+  lists it as a survivor, depending on the draw.
+* The four-cycle acknowledgement tail after a sample reset is reached only by
+  the swept double reset of test=core_sweep,case=orders. Its margins rest on
+  the analysis in the specification, section on resets and crossings.
 * The fit check does not reject every misaligned feedback, and diag_floor is
   often set on valid sets at normal drive. Both are stated in the
   specification, sections "Normalization by 1/a0 and fit check" and "Diagonal

@@ -41,13 +41,20 @@ the run or commit that gave them.
 
 Closed: the specification, the bit-exact and cycle-exact reference model, the
 full RTL, and the testbench. `signoff run signoff/dpd_adapter.toml --only
-lock,design,bench,coverage,mutants` passes: 12 bench runs, line and branch
-coverage above 99%, mutants 29 of 30 and 20 of 20 in control logic. The one
-survivor, `g_lane[3].u_lane.sub_d3` stuck at 0, is a register that no input
-can set, because lanes 1 to 3 never subtract.
+lock,design,bench,coverage,mutants` on commit 3c379ab passes: 12 bench runs in
+15.1 s of simulation, 99.8% of lines and branches covered, mutants 30 of 30
+and 20 of 20 in control logic. One drawn mutant, `g_lane[3].u_lane.sub_d3`
+stuck at 0, was set aside by the check's own rule: no input sets that
+register, because lanes 1 to 3 never subtract, and earlier draws listed it as
+a survivor. `scripts/check_four_state` passes on a synthesized netlist of the
+capture fix (commit 8bc1aeb); the check was not run again on later netlists.
+CI (`make ci`, .ci/run) passed from a fresh clone in 16.5 minutes on commit
+6bcd86e.
 
-Open: the clock tree, routing, GDS, hand-off views and a whole sign-off run in
-both modes. The design is larger than planned (about 100,000 cells against
+Open: a clock tree within the 350 ps insertion cap, detailed routing, the
+GDS, hand-off views, the own checks on a routed netlist, and a whole sign-off
+run in both modes. signoff/pending has no rows yet, because no whole run has
+been made. The RTL is not frozen. The design is larger than planned (about 100,000 cells against
 about 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
 half-sample feedback misalignment at the workload's bandwidth (doc/convergence.rst).
 The design is flat, so the requirement for flat timing across a hierarchy does
