@@ -11,7 +11,8 @@ the numerics at their limits, resets and mode changes. Each finding below gives
 the failing case, its severity, the fix now in the specification (or the reason
 for none), and the testbench run (by its plusargs) or the check that covers it.
 Rows DR-15 to DR-19 come from a second review of the revised specification.
-DR-20 was found by the testbench on the RTL.
+DR-20 was found by the testbench on the RTL, and DR-21 by the four-state check
+on the synthesized netlist.
 
 
 ========
@@ -189,6 +190,17 @@ The findings are listed below.
      - Fixed in the RTL. Both halves count the same flush cycle, as section
        "Clocks, resets and crossings" of the specification gives.
      - test=sample_sweep,case=orders
+   * - DR-21
+     - The flush acknowledgement had no reset and fed itself, so in a
+       four-state simulation of the synthesized netlist cap_ready stayed
+       unknown after both resets, and a random start could leave the
+       handshake waiting on a stale acknowledgement.
+     - medium
+     - Fixed in the RTL. The sample half holds its acknowledgement high,
+       uncounted, during its reset and four clk_sample cycles after it, as
+       section "Clocks, resets and crossings" of the specification gives.
+     - scripts/check_four_state on the synthesized netlist, and
+       test=core_sweep,case=orders for the four-cycle tail
 
 
 ============
