@@ -48,8 +48,8 @@ stuck at 0, was set aside by the check's own rule: no input sets that
 register, because lanes 1 to 3 never subtract, and earlier draws listed it as
 a survivor. `scripts/check_four_state` passes on a synthesized netlist of the
 capture fix (commit 8bc1aeb); the check was not run again on later netlists.
-CI (`make ci`, .ci/run) passed from a fresh clone in 16.5 minutes on commit
-6bcd86e.
+CI (`make ci`, .ci/run) passed from a fresh clone in 14.5 minutes on commit
+8243814.
 
 Open: a clock tree within the 350 ps insertion cap, detailed routing, the
 GDS, hand-off views, the own checks on a routed netlist, and a whole sign-off
