@@ -149,10 +149,11 @@ ci-floorplan: $(BUILD)/7_scan_stitch.odb
 # =============================================================
 # Sign-off
 # =============================================================
-# Every stage from synthesis to the GDS and the hand-off views, the own
-# checks, then the whole sign-off run; make stops at the first failure.
-signoff: final views check-cases check-vt check-four-state check-scan check-clock
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(FLOW_THREADS)
+# Every stage from synthesis to the GDS and the hand-off views, the whole
+# sign-off run, then the own checks; make stops at the first failure.
+signoff: views
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(BUILD))
+	$(MAKE) --no-print-directory check-cases check-vt check-four-state check-scan check-clock
 
 clean:
 	rm -rf $(BUILD) $(ORFS_WORK)

@@ -23,15 +23,21 @@ BACKEND_COMMON = flow/scripts/corners.tcl
 # journal once the iterations are cut short).
 export FLOW_SETUP_REPAIR ?= -repair_tns 100
 
-.PHONY: cts shift_hold route final eco eco_final views \
+# Setup read on global-route parasitics is 20 ps to 45 ps worse than after
+# detailed routing, and an unbounded repair there ran for over an hour
+# without moving the worst path, so the routing stage repairs the worst
+# paths only.
+export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
+
+.PHONY: cts shift_hold route final eco eco_final views picture-clock picture-final \
         check-clock check-vt check-four-state check-scan check-cases
 
 # =============================================================
 # Clock tree and routing
 # =============================================================
-$(eval $(call stage,10_cts,$(PLACED),cts,$(FLOW_DONT_USE),$(BACKEND_COMMON)))
+$(eval $(call stage,10_cts,$(PLACED),cts,$(FLOW_DONT_USE) $(FLOW_SETUP_REPAIR),$(BACKEND_COMMON)))
 $(eval $(call stage,11_shift_hold,$(BUILD)/10_cts.odb,shift_hold,$(FLOW_DONT_USE),$(BACKEND_COMMON) constraints/shift.sdc))
-$(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_DONT_USE),$(BACKEND_COMMON)))
+$(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_DONT_USE) $(FLOW_ROUTE_SETUP_REPAIR),$(BACKEND_COMMON)))
 
 cts:        $(BUILD)/10_cts.odb
 shift_hold: $(BUILD)/11_shift_hold.odb
@@ -125,3 +131,15 @@ check-cases:
 	! scripts/check_vt tests/cases/vt_slvt_heavy.v
 	! scripts/check_four_state tests/cases/four_state_unknown_ready.v --work $(CHECKS)/case_four_state
 	! scripts/check_scan tests/cases/scan_broken_chain.v --work $(CHECKS)/case_scan
+
+# =============================================================
+# Pictures
+# =============================================================
+picture-clock: $(BUILD)/10_cts.odb
+	@mkdir -p runs
+	FLOW_INPUT=$< FLOW_OUTLINES=$(BUILD)/clock_lines.txt openroad -no_splash -exit flow/scripts/clock_picture.tcl
+	klayout -b -rd outlines=$(BUILD)/clock_lines.txt -rd image=runs/clock_tree.png -r flow/scripts/picture.py
+
+picture-final: $(FINAL)/$(DESIGN).gds
+	@mkdir -p runs
+	klayout -b -rd gds_file=$< -rd lef_files="$(ADDITIONAL_LEFS)" -rd image=runs/layout.png -r flow/scripts/layout_picture.py

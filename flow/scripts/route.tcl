@@ -49,7 +49,7 @@ detailed_placement -max_displacement {100 60}
 route_globally -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup {*}$::env(FLOW_SETUP_REPAIR) -verbose
+repair_timing -setup {*}$::env(FLOW_ROUTE_SETUP_REPAIR) -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}
