@@ -77,14 +77,14 @@ $(HASHES)/synth.sha: $(KIT) $(VERILOG_FILES) FORCE
 # =============================================================
 # Project stages
 # =============================================================
-# stage name, input, script, settings
+# stage name, input, script, settings, further inputs
 define stage
 $(BUILD)/$(1).odb: $(HASHES)/$(1).sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	FLOW_INPUT=$(2) FLOW_NETLIST=$(2) FLOW_OUTPUT=$$@.partial \
 	    openroad -no_splash -threads $(FLOW_THREADS) -exit flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 	mv $$@.partial $$@
-$(HASHES)/$(1).sha: $(2) flow/scripts/$(3).tcl flow/scripts/views.tcl constraints/func.sdc FORCE
+$(HASHES)/$(1).sha: $(2) flow/scripts/$(3).tcl flow/scripts/views.tcl constraints/func.sdc $(5) FORCE
 	$$(call content_hash,$(4))
 endef
 

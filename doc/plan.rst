@@ -28,6 +28,10 @@ adaptation at N 256, K 4, S 13  35,817 cycles (32.39 us), limit 36,000
 logic                           about 100,000 cells, limit 100,000
 ==============================  ===============================================
 
+The RTL is frozen at commit 8bc1aeb, the RTL of the first full pass to the
+GDS. A later change to rtl/ needs a reason from a report, a review or a
+failing test, named in its commit message.
+
 
 =========
 Algorithm
@@ -888,13 +892,33 @@ to 3 products of the following iterations and samples.
 Clock tree
 ==========
 
-The clk_core tree is rooted at the band centre. The macros' clock pins join the
-register tree instead of a separate macro tree. Insertion, measured as the mean
-arrival at the registers at the slow corner, is between 320 ps and 350 ps. The
-upper bound is the specification's, and the lower bound keeps the coefficient
+The clk_core tree is built by script (flow/scripts/clock_tree.tcl) rather
+than by the stock tree builder, which gave the ungated registers a six-level
+tree, padded its branches with chains of delay buffers to its slowest one and
+reached 600 ps. Every register is seven stages below the entry buffer beside
+the clk_core pin: the root and levels 4 to 0. Level 0 buffers (leaves) drive
+at most 20 register clock pins within 24 um. Each level above is formed by
+splitting its loads in halves across the wider side, with the buffer at the
+centre of what it drives. Upper levels use BUFx16f and BUFx24 cells because
+they drive long wires, and the leaves BUFx8 to BUFx16f, chosen towards the
+median arrival.
+
+A clock gate takes the place of the buffer at its level, is moved to the
+centre of its registers and drives one buffer beside it. The window's term gate
+hangs directly on the window gate. Each SRAM clock pin has a buffer beside it,
+fed from a buffer at the mouth of its pair's channel, so the SRAM is clocked
+about one stage ahead of the registers around it. This eases its 50 ps hold
+time. clk_sample, with about 540 registers in the capture unit, takes the stock
+tree builder.
+
+The latest arrival at any clk_core register or SRAM clock pin at the slow
+corner is at most 350 ps, the specification's cap. Registers on the command and
+coefficient ports may not arrive before 300 ps, which keeps the coefficient
 writes clear of hold at the actuators ("dpd_adapter interface", section "Clock
-insertion and coefficient writes"). The flops and the clock tree use LVT cells,
-and SLVT cells may not exceed 28% of all cells.
+insertion and coefficient writes"). Delay buffers, where the tree arrives
+early, go on the trunk between the entry and the root, never on branches.
+scripts/check_clock measures both figures. The flops and the clock tree use
+LVT cells, and SLVT cells may not exceed 28% of all cells.
 
 
 =====================

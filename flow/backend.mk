@@ -35,7 +35,7 @@ export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_g
 # =============================================================
 # Clock tree and routing
 # =============================================================
-$(eval $(call stage,10_cts,$(PLACED),cts,$(FLOW_DONT_USE) $(FLOW_SETUP_REPAIR),$(BACKEND_COMMON)))
+$(eval $(call stage,10_cts,$(PLACED),cts,$(FLOW_DONT_USE) $(FLOW_SETUP_REPAIR),$(BACKEND_COMMON) flow/scripts/clock_tree.tcl))
 $(eval $(call stage,11_shift_hold,$(BUILD)/10_cts.odb,shift_hold,$(FLOW_DONT_USE),$(BACKEND_COMMON) constraints/shift.sdc))
 $(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_DONT_USE) $(FLOW_ROUTE_SETUP_REPAIR),$(BACKEND_COMMON)))
 

@@ -56,7 +56,7 @@ set_propagated_clock [all_clocks]
 set summary [open $reports/final_timing.rpt w]
 foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+        set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
         set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
         puts $summary [format "%-6s %-6s worst slack %s" $corner $check $slack]
         report_checks -path_delay $delay -scenes $corner -group_path_count 5 \
