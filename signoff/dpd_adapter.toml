@@ -54,6 +54,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# Command word bits 27:20 are reserved in every packet and ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "bits 27:20 of a command word are reserved in every packet format and ignored"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_sample_n"]

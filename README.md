@@ -10,55 +10,80 @@ ASAP7 at 1.10592 GHz as one flat block with eighteen fakeram_256x64 macros,
 used as nine 256 x 128 pairs because the current memory release withdraws the
 256x128 shape.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been taken through detailed
-placement and a first clock tree, whose insertion misses the specification's
-350 ps; routing, the GDS and a whole `signoff` run are still to come (see
-Status).
+The design is **not signed off**. The first full pass reached a routed GDS
+with no router violation, and the whole `signoff` run on it ended in SIGNOFF
+FAIL_VERDICT; every failing item is listed in signoff/pending with its figure.
+That pass used the stock clock tree builder, which misses the specification's
+350 ps insertion cap by 208 ps. The scripted tree that replaces it reaches 366
+ps at the clock tree stage and has not been routed yet (see Status).
 
 ## Targets and results
 
 The targets are the specification's (doc/plan.rst); the measured figures name
-the run or commit that gave them.
+the run or commit that gave them. "First pass" is runs/first_full_pass.rst
+(RTL 8bc1aeb, flow 6d78a0c, sign-off extraction), "second tree" is
+runs/second_clock_tree.rst (flow 503b68d, placement parasitics).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -15.0 ps at placement (ideal clocks), -39.2 ps after the clock tree | run4, runs/second_placement.rst |
-| sample clock | 2034.505 ps | met at placement | run4 |
-| hold, FF corner | 8 ps uncertainty | -8.3 ps after the clock tree and 10,624 hold buffers | run4 clock tree |
-| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, commit acc5ef8 |
-| count against the reference model | equal | 35,817 = 35,817 | bench, commit acc5ef8 |
-| size | about 50,000 cells, ceiling 100,000 | 99,575 cells at synthesis | run4 (planned size corrected in doc/plan.rst) |
-| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes on run4's netlist |
-| SLVT share | at most 28% of cells | 1.9% | run4 placed database |
-| outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 51.8% | run4 floorplan |
-| core clock insertion | at most 350 ps (320 ps to 350 ps by design) | 229 ps to 599 ps, missed | run4 clock tree, runs/first_clock_tree.rst |
-| static IR drop | at most 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -139.8 ps, 296 endpoints (SRAM write data) | first pass, sign-off |
+| core clock, TT and FF | 904.224 ps | met | first pass, sign-off |
+| sample clock | 2034.505 ps | met | first pass, sign-off |
+| hold, every corner and mode | 8 ps uncertainty | -4.5 ps at FF, 7 endpoints | first pass, sign-off |
+| shift mode, 100 MHz | 10 ns | setup met, hold as in func | first pass, sign-off |
+| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 558.1 ps (scripts/check_clock); 366.1 ps with the scripted tree | first pass; second tree |
+| port registers near their mean arrival | 45.2 ps (5% of the period) | 105.6 ps at SS, 10 of 167 over | first pass, sign-off |
+| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, first pass |
+| count against the reference model | equal | 35,817 = 35,817 | bench, first pass |
+| size | about 50,000 cells, ceiling 100,000 | 99,567 cells at synthesis, 119,270 in the final netlist | first pass |
+| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, first pass |
+| SLVT share | at most 28% of cells | 5.40% | scripts/check_vt, first pass |
+| outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 51.8%; 58% after routing | first pass |
+| static IR drop | at most 3% per rail | VDD 13.1%, VSS 13.7% at 108 mW | first pass, sign-off |
+| DRC | clean | 2,614 markers in three M8 and V8 rules, all in the power grid's M8 to M9 via arrays (107 of 532 windows checked) | first pass, sign-off |
+| LVS | clean | one VDD to VSS short | first pass, sign-off |
 
 ## Status
 
-Closed: the specification, the bit-exact and cycle-exact reference model, the
-full RTL, and the testbench. `signoff run signoff/dpd_adapter.toml --only
-lock,design,bench,coverage,mutants` on commit 3c379ab passes: 12 bench runs in
-15.1 s of simulation, 99.8% of lines and branches covered, mutants 30 of 30
-and 20 of 20 in control logic. One drawn mutant, `g_lane[3].u_lane.sub_d3`
-stuck at 0, was set aside by the check's own rule: no input sets that
-register, because lanes 1 to 3 never subtract, and earlier draws listed it as
-a survivor. `scripts/check_four_state` passes on a synthesized netlist of the
-capture fix (commit 8bc1aeb); the check was not run again on later netlists.
-CI (`make ci`, .ci/run) passed from a fresh clone in 14.5 minutes on commit
-8243814.
+The RTL is frozen at commit 8bc1aeb (doc/plan.rst); a later RTL change needs a
+reason from a report, a review or a failing test.
 
-Open: a clock tree within the 350 ps insertion cap, detailed routing, the
-GDS, hand-off views, the own checks on a routed netlist, and a whole sign-off
-run in both modes. signoff/pending has no rows yet, because no whole run has
-been made. The RTL is not frozen. The design is larger than planned (about 100,000 cells against
-about 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
-half-sample feedback misalignment at the workload's bandwidth (doc/convergence.rst).
-The design is flat, so the requirement for flat timing across a hierarchy does
-not apply.
+Closed: the specification, the bit-exact and cycle-exact reference model, the
+full RTL, and the testbench. In the whole sign-off run of the first pass,
+lock, design, bench, coverage, mutants, gatesim (the 12 runs on the
+synthesized and the final netlist), size, equiv, crossings, placement, macros,
+grid, parasitics, corners, sdc, constrained, exceptions and power passed.
+The own checks on its final netlist: scripts/check_scan (32 chains, 9,708
+flops, longest 306), scripts/check_four_state and scripts/check_vt pass;
+scripts/check_clock fails (558.1 ps). `make check-cases` shows each own check
+failing on its bad input in tests/cases.
+
+Open, each with its row in signoff/pending:
+
+- Clock insertion. The stock tree of the first pass reached 558.1 ps. The
+  scripted tree (flow/scripts/clock_tree.tcl) reaches 366.1 ps with placement
+  parasitics and a 105 ps slew on its root net, and is not yet routed.
+- Setup at SS, 296 endpoints, worst -139.8 ps into the fb pair's SRAM write
+  data, and hold misses of at most 4.5 ps at 7 endpoints, both with the stock
+  tree's skew. The scripted tree met setup (-0.58 ps) and hold (+5.0 ps) at
+  its stage.
+- Port-register skew: 10 of 167 clk_core port registers lie up to 105.6 ps
+  from the mean (capture unit), against 45.2 ps.
+- Slew: 3,777 pins over 320 ps at SS. At least 2,521 sit on 18 nets driven by
+  single tie cells, up to 453 pins a net; the flow does not yet split tie nets.
+- LVS: one short between VDD and VSS in the GDS, not yet located.
+- Power grid: the M8 to M9 via arrays break three DRC rules (2,614 markers),
+  an M8 strap shorts VDD to VSS near the south-west corner, and the static drop
+  is 13.1% on VDD and 13.7% on VSS against 3%.
+
+No ECO was run, because detailed routing alone took 2 h 40 min on 8 threads;
+the hand-off views were not written for the first pass. The design is larger
+than planned (about 100,000 cells against about 50,000); doc/plan.rst gives
+the reasons. The fit check does not reject a half-sample feedback misalignment
+at the workload's bandwidth (doc/convergence.rst). The design is flat, so the
+requirement for flat timing across a hierarchy does not apply.
 
 ## Use
 
@@ -67,8 +92,9 @@ not apply.
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
 | `make final` | clock tree, routing and the final database, netlist, SPEF and GDS |
+| `make picture-clock`, `make picture-final` | the clock tree picture (runs/clock_tree.png) and the routed layout picture (runs/layout.png) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout, then `signoff` and the project's own checks |
+| `make signoff` | every stage from a clean checkout and the views, then the whole `signoff` run and the project's own checks, stopping at the first failure |
 | `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases |
 
 build/ may be a link to a folder under /var/cache; nothing in it is committed.
