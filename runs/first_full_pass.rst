@@ -35,8 +35,9 @@ detailed route                         0 violations after 2 h 40 min (8 threads,
                                        peak 40 GB)
 antenna                                0 (the kit states no antenna rule)
 cells in the final netlist             119,270, SLVT 5.40%
-area (report_design_area)              28,530 um2 with the macros (cells
-                                       15,890 um2), 58% of the core
+area                                   cells 15,683 um2 (sign-off), 28,530
+                                       um2 with the macros, 58% of the core
+power, workload at TT                  108.5 mW (sign-off)
 =====================================  =========================================
 
 The sign-off run's timing figures by mode and corner are listed below
@@ -72,10 +73,17 @@ clocks                 port-register skew 105.6 ps at SS (limit 45.2 ps)
 electrical             3,777 pins over the 320 ps slew limit at SS
 structure              eight unread inputs, cmd_data[27:20], which every
                        packet format reserves; listed under [[allow]] after
-                       this run
+                       this run, and ``--only structure`` on the same
+                       database then passed (7 of 7 items)
+rtl                    26 of 9,781 registers reported to differ from the RTL
+                       (u_sequencer entry_i, entry_j, entry_kind and
+                       u_window g_chain[3].entry_enable), 4 RTL registers
+                       without a partner; not analysed yet
 passed                 lock, design, bench, coverage, mutants, gatesim, size,
                        equiv, crossings, placement, macros, grid, parasitics,
-                       corners, sdc, constrained, exceptions, power
+                       corners, sdc, constrained, exceptions, power, goals
+verdict                SIGNOFF FAIL; failed: rtl, structure, routing, ir,
+                       drc, lvs, slack, clocks, electrical; 50 min on 10 jobs
 =====================  ========================================================
 
 =====================

@@ -16,6 +16,6 @@ run4       acc5ef8  global route      -91.9      -28.2        n/a          0    
 pass1      8bc1aeb  detailed place    -14.5      -0.70        n/a          n/a       n/a    n/a          first_full_pass.rst
 pass1      8bc1aeb  clock tree        -19.4      -0.47        -27.1 fast   n/a       n/a    n/a          first_full_pass.rst
 pass1      8bc1aeb  global route      -138.7     -7.58        +10.0 fast   0         n/a    n/a          first_full_pass.rst
-pass1      8bc1aeb  sign-off          -139.8     -5.0         -4.5 FF      0         2,614  15,890       first_full_pass.rst
+pass1      8bc1aeb  sign-off          -139.8     -5.0         -4.5 FF      0         2,614  15,683       first_full_pass.rst
 pass2      8bc1aeb  clock tree        -0.58      -0.002       +5.0 fast    n/a       n/a    n/a          second_clock_tree.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================

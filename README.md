@@ -14,7 +14,8 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 The design is **not signed off**. The first full pass reached a routed GDS
 with no router violation, and the whole `signoff` run on it ended in SIGNOFF
-FAIL_VERDICT; every failing item is listed in signoff/pending with its figure.
+FAIL; every failing item is listed in signoff/pending with its figure, but
+for the structure item, which has been settled since.
 That pass used the stock clock tree builder, which misses the specification's
 350 ps insertion cap by 208 ps. The scripted tree that replaces it reaches 366
 ps at the clock tree stage and has not been routed yet (see Status).
@@ -41,7 +42,8 @@ runs/second_clock_tree.rst (flow 503b68d, placement parasitics).
 | withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, first pass |
 | SLVT share | at most 28% of cells | 5.40% | scripts/check_vt, first pass |
 | outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 51.8%; 58% after routing | first pass |
-| static IR drop | at most 3% per rail | VDD 13.1%, VSS 13.7% at 108 mW | first pass, sign-off |
+| static IR drop | at most 3% per rail | VDD 13.1%, VSS 13.7% | first pass, sign-off |
+| power, workload at TT | none | 108.5 mW | first pass, sign-off |
 | DRC | clean | 2,614 markers in three M8 and V8 rules, all in the power grid's M8 to M9 via arrays (107 of 532 windows checked) | first pass, sign-off |
 | LVS | clean | one VDD to VSS short | first pass, sign-off |
 
@@ -54,7 +56,8 @@ Closed: the specification, the bit-exact and cycle-exact reference model, the
 full RTL, and the testbench. In the whole sign-off run of the first pass,
 lock, design, bench, coverage, mutants, gatesim (the 12 runs on the
 synthesized and the final netlist), size, equiv, crossings, placement, macros,
-grid, parasitics, corners, sdc, constrained, exceptions and power passed.
+grid, parasitics, corners, sdc, constrained, exceptions, power and goals
+passed, and the run ended in SIGNOFF FAIL.
 The own checks on its final netlist: scripts/check_scan (32 chains, 9,708
 flops, longest 306), scripts/check_four_state and scripts/check_vt pass;
 scripts/check_clock fails (558.1 ps). `make check-cases` shows each own check
@@ -73,7 +76,13 @@ Open, each with its row in signoff/pending:
   from the mean (capture unit), against 45.2 ps.
 - Slew: 3,777 pins over 320 ps at SS. At least 2,521 sit on 18 nets driven by
   single tie cells, up to 453 pins a net; the flow does not yet split tie nets.
-- LVS: one short between VDD and VSS in the GDS, not yet located.
+- LVS: one short between VDD and VSS in the GDS; routing finds one on M8 near
+  the south-west corner.
+- RTL against the final netlist: 26 registers of u_sequencer and u_window are
+  reported to differ, although equiv and gatesim pass; not analysed yet.
+- Structure: the reserved command bits cmd_data[27:20] were reported unread;
+  they are now listed under [[allow]], and the structure check alone then
+  passed on the same database.
 - Power grid: the M8 to M9 via arrays break three DRC rules (2,614 markers),
   an M8 strap shorts VDD to VSS near the south-west corner, and the static drop
   is 13.1% on VDD and 13.7% on VSS against 3%.
