@@ -112,7 +112,9 @@ Electrical
    which feed constant inputs of the wrapped Booth multipliers and prefix
    adders, up to 453 pins a net. The flow never splits tie nets
    (repair_tie_fanout), and the stages' repair_design leaves them alone. The
-   rest were not traced in this pass.
+   rest were not traced in this pass. The resize stage now splits them: on the
+   stitched placement the 18 tie nets of up to 665 pins became 3,785 tie cells
+   with one load each.
 
 LVS
    One short between VDD and VSS in the GDS. Its place was not found in this
@@ -155,4 +157,6 @@ Not done
 =========
 
 No ECO was run on this database, because detailed routing alone took 2 h 40
-min. The hand-off views were not written for it.
+min. Of the hand-off views, the Liberty models were written for it at the slow,
+typical and fast corners by flow/scripts/timing_view.tcl, one session a
+corner, outside make; the rest of ``make views`` was not run.

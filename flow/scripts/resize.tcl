@@ -24,6 +24,17 @@ foreach port {scan_en scan_mode} {
 }
 
 # =============================================================
+# Tie cells
+# =============================================================
+# Synthesis leaves one tie cell of each kind in every kept module, and
+# these drove up to 665 constant inputs of the wrapped multipliers and
+# adders, with slews of several nanoseconds. Each load gets a tie cell of
+# its own beside it.
+foreach lib_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1 $lib_port
+}
+
+# =============================================================
 # Repair
 # =============================================================
 # repair_design passes over nets that case analysis holds constant, which

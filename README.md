@@ -75,7 +75,8 @@ Open, each with its row in signoff/pending:
 - Port-register skew: 10 of 167 clk_core port registers lie up to 105.6 ps
   from the mean (capture unit), against 45.2 ps.
 - Slew: 3,777 pins over 320 ps at SS. At least 2,521 sit on 18 nets driven by
-  single tie cells, up to 453 pins a net; the flow does not yet split tie nets.
+  single tie cells, up to 453 pins a net. The resize stage now gives each load
+  a tie cell of its own; that has not yet run through the back end.
 - LVS: one short between VDD and VSS in the GDS; routing finds one on M8 near
   the south-west corner.
 - RTL against the final netlist: 26 registers of u_sequencer and u_window are
@@ -87,8 +88,9 @@ Open, each with its row in signoff/pending:
   an M8 strap shorts VDD to VSS near the south-west corner, and the static drop
   is 13.1% on VDD and 13.7% on VSS against 3%.
 
-No ECO was run, because detailed routing alone took 2 h 40 min on 8 threads;
-the hand-off views were not written for the first pass. The design is larger
+No ECO was run, because detailed routing alone took 2 h 40 min on 8 threads.
+Of the hand-off views, only the Liberty models were written for the first
+pass (slow, typical and fast, one session a corner). The design is larger
 than planned (about 100,000 cells against about 50,000); doc/plan.rst gives
 the reasons. The fit check does not reject a half-sample feedback misalignment
 at the workload's bandwidth (doc/convergence.rst). The design is flat, so the
