@@ -102,8 +102,9 @@ Setup
    is typical only, so every path that touches it is an estimate.
 
 Hold
-   Up to 7 endpoints miss by at most 4.5 ps, all on scan inputs (SI) of
-   registers whose clocks the stock tree spreads. The flow's hold margin of 10
+   Up to 7 endpoints miss by at most 4.5 ps. The worst at each corner is a
+   scan input (SI) fed from a register of another unit, such as a memory
+   pair's write data into the window or a lane. The flow's hold margin of 10
    ps at placement parasitics did not cover extraction.
 
 Electrical
