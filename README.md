@@ -61,7 +61,8 @@ passed, and the run ended in SIGNOFF FAIL.
 The own checks on its final netlist: scripts/check_scan (32 chains, 9,708
 flops, longest 306), scripts/check_four_state and scripts/check_vt pass;
 scripts/check_clock fails (558.1 ps). `make check-cases` shows each own check
-failing on its bad input in tests/cases.
+failing on its bad input in tests/cases. `make ci` (.ci/run) passed from a
+fresh clone in 17.2 minutes on commit ad32648.
 
 Open, each with its row in signoff/pending:
 
