@@ -30,7 +30,21 @@ logic                           about 100,000 cells, limit 100,000
 
 The RTL is frozen at commit 8bc1aeb, the RTL of the first full pass to the
 GDS. A later change to rtl/ needs a reason from a report, a review or a
-failing test, named in its commit message.
+failing test, named in its commit message. The changes since the freeze are
+listed in the table below.
+
+==========================  ==================================================
+file                        change and the report line that called for it
+==========================  ==================================================
+rtl/dpd_sequencer.v         ``entry_kind`` keeps its binary code
+                            (``fsm_encoding = "none"``), and the solve delay
+                            lines end at their last read stage. Sign-off rtl
+                            check, item registers: "26 of 9781 registers'
+                            next states differ from the RTL", with 4 RTL
+                            registers that have no partner. Synthesis had
+                            recoded ``entry_kind`` one-hot and renumbered
+                            the trimmed delay lines from 0.
+==========================  ==================================================
 
 
 =========

@@ -619,6 +619,10 @@ module dpd_sequencer #(
     // ---------------------------------------------------------------
     reg  [3:0] entry_i;
     reg  [4:0] entry_j;
+
+    // Synthesis must keep the binary code: a recoded state register
+    // without reset cannot be paired with the RTL register bit by bit.
+    (* fsm_encoding = "none" *)
     reg  [1:0] entry_kind;
 
     wire [10:0] select_start = SELECT_START[10:0];
@@ -725,19 +729,19 @@ module dpd_sequencer #(
     end
 
     // ---------------------------------------------------------------
-    // Solve delay lines: lane inputs (5 stages) and row results (8)
+    // Solve delay lines: lane inputs (5 stages) and row results (7)
     // ---------------------------------------------------------------
     wire [3:0]  solve_column = row + offset[3:0];
     wire        last_row     = solve_dpd & last_sweep & (row == 4'd15);
 
     reg  [1:0]  entry_line_kind  [1:5];
-    reg  [3:0]  entry_line_column [1:5];
-    reg  [5:1]  entry_line_conj;
-    reg  [5:1]  entry_line_scale;
-    reg  [5:1]  entry_line_row0;
-    reg  [8:1]  result_valid;
-    reg  [3:0]  result_row [1:8];
-    reg  [8:1]  result_after;
+    reg  [3:0]  entry_line_column [1:4];
+    reg  [4:1]  entry_line_conj;
+    reg  [4:1]  entry_line_scale;
+    reg  [3:1]  entry_line_row0;
+    reg  [7:1]  result_valid;
+    reg  [3:0]  result_row [1:7];
+    reg  [7:1]  result_after;
 
     reg  [1:0]  entry_kind_in;
 
@@ -766,13 +770,17 @@ module dpd_sequencer #(
         result_row[1]        <= row;
         result_after[1]      <= last_row;
         for (stage = 2; stage <= 5; stage = stage + 1) begin
-            entry_line_kind[stage]   <= entry_line_kind[stage - 1];
+            entry_line_kind[stage] <= entry_line_kind[stage - 1];
+        end
+        for (stage = 2; stage <= 4; stage = stage + 1) begin
             entry_line_column[stage] <= entry_line_column[stage - 1];
             entry_line_conj[stage]   <= entry_line_conj[stage - 1];
             entry_line_scale[stage]  <= entry_line_scale[stage - 1];
-            entry_line_row0[stage]   <= entry_line_row0[stage - 1];
         end
-        for (stage = 2; stage <= 8; stage = stage + 1) begin
+        for (stage = 2; stage <= 3; stage = stage + 1) begin
+            entry_line_row0[stage] <= entry_line_row0[stage - 1];
+        end
+        for (stage = 2; stage <= 7; stage = stage + 1) begin
             result_valid[stage] <= result_valid[stage - 1];
             result_row[stage]   <= result_row[stage - 1];
             result_after[stage] <= result_after[stage - 1];
@@ -781,8 +789,8 @@ module dpd_sequencer #(
             for (stage = 1; stage <= 5; stage = stage + 1) begin
                 entry_line_kind[stage] <= 2'd0;
             end
-            entry_line_scale <= 5'd0;
-            result_valid     <= 8'd0;
+            entry_line_scale <= 4'd0;
+            result_valid     <= 7'd0;
         end
     end
 

@@ -50,7 +50,8 @@ runs/second_clock_tree.rst (flow 503b68d, placement parasitics).
 ## Status
 
 The RTL is frozen at commit 8bc1aeb (doc/plan.rst); a later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. One change has been made since,
+listed in doc/plan.rst with the report line that called for it.
 
 Closed: the specification, the bit-exact and cycle-exact reference model, the
 full RTL, and the testbench. In the whole sign-off run of the first pass,
