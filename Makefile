@@ -118,7 +118,8 @@ check-shapes: $(BUILD)/1_synth.v
 	scripts/check_shapes $<
 
 power-sources: $(BUILD)/5_pdn.odb
-	FLOW_INPUT=$< openroad -no_splash -exit flow/scripts/power_sources.tcl | grep -v '^\[' > $(REPORTS)/power_sources.toml
+	@mkdir -p $(REPORTS)
+	FLOW_INPUT=$< FLOW_OUTPUT=$(REPORTS)/power_sources.toml openroad -no_splash -exit flow/scripts/power_sources.tcl
 
 # The outlines are drawn by KLayout, since the OpenROAD viewer writes no
 # image without a display on this machine.

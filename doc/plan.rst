@@ -800,7 +800,24 @@ Layers and grid
 
 Signals route on M2 to M7. The power grid is straps on M8 and M9, with via
 stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The
-block's power pins are the M9 straps.
+block's power pins are the M9 straps. The grid's shapes are listed in the
+table below (widths and pitches in um, the pitch between straps of one net).
+
+==================  =============================================  =====  =====
+layer               shape                                          width  pitch
+==================  =============================================  =====  =====
+M1, M2              rails along the rows                           0.018  0.54
+M9                  straps across the rows, VDD and VSS alternate  1.6    5.4
+M8                  straps along the rows, each between two rails  0.144  1.08
+M2 to M9 stacks     one cut a level, at each rail under its strap  --     --
+M4 to M9 stacks     across the strap's width, at each macro bar    --     --
+==================  =============================================  =====  =====
+
+The stacks down to the rails pass through M8, so an M8 strap over a rail
+would meet the stacks of that rail. Each M8 strap therefore lies in the gap
+between two rails and clears both rails' stacks by 43 nm, and its own M8 to
+M9 cuts stay apart from the stacks' cuts. With the straps 2.7 um apart, three
+straps of each net cross every macro.
 
 
 ==============
@@ -945,6 +962,12 @@ the block's M9 power pins to every cell and macro pin. The chip's package, bumps
 and top-level grid take their own share on top of it, because the drops of the
 levels add. The static analysis runs at the typical corner, where 3% of 0.70 V
 is 21 mV.
+
+Each rail is fed at bumps of 16 um on a 50 um grid, the VDD and VSS arrays
+offset by 25 um in both directions and centred on the die, since the block
+cannot know where the chip's bumps fall. A bump feeds the M9 straps of its
+net under it at three points, 6 um apart. flow/scripts/power_sources.tcl
+prints these points into the sign-off configuration.
 
 Each active fakeram_256x64 is taken at 1.5 mW. The drop analysis counts all 18
 macros as active, 27 mW or about 39 mA, although at most eight pairs are active

@@ -90,7 +90,8 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 
 # Bump feed points on the M9 straps, printed by flow/scripts/power_sources.tcl
 # (make power-sources) from the grid of the current floorplan (core 271.35 x
-# 180.90 um); they are printed again whenever the die moves.
+# 180.90 um, bump array centred on the die); they are printed again whenever
+# the die or the grid moves.
 [power]
-sources.VDD = [["M9", 32.940, 19.00], ["M9", 32.940, 25.00], ["M9", 32.940, 31.00], ["M9", 22.140, 19.00], ["M9", 22.140, 25.00], ["M9", 22.140, 31.00], ["M9", 32.940, 69.00], ["M9", 32.940, 75.00], ["M9", 32.940, 81.00], ["M9", 22.140, 69.00], ["M9", 22.140, 75.00], ["M9", 22.140, 81.00], ["M9", 32.940, 119.00], ["M9", 32.940, 125.00], ["M9", 32.940, 131.00], ["M9", 22.140, 119.00], ["M9", 22.140, 125.00], ["M9", 22.140, 131.00], ["M9", 32.940, 169.00], ["M9", 32.940, 175.00], ["M9", 32.940, 181.00], ["M9", 22.140, 169.00], ["M9", 22.140, 175.00], ["M9", 22.140, 181.00], ["M9", 76.140, 19.00], ["M9", 76.140, 25.00], ["M9", 76.140, 31.00], ["M9", 76.140, 69.00], ["M9", 76.140, 75.00], ["M9", 76.140, 81.00], ["M9", 76.140, 119.00], ["M9", 76.140, 125.00], ["M9", 76.140, 131.00], ["M9", 76.140, 169.00], ["M9", 76.140, 175.00], ["M9", 76.140, 181.00], ["M9", 130.140, 19.00], ["M9", 130.140, 25.00], ["M9", 130.140, 31.00], ["M9", 119.340, 19.00], ["M9", 119.340, 25.00], ["M9", 119.340, 31.00], ["M9", 130.140, 69.00], ["M9", 130.140, 75.00], ["M9", 130.140, 81.00], ["M9", 119.340, 69.00], ["M9", 119.340, 75.00], ["M9", 119.340, 81.00], ["M9", 130.140, 119.00], ["M9", 130.140, 125.00], ["M9", 130.140, 131.00], ["M9", 119.340, 119.00], ["M9", 119.340, 125.00], ["M9", 119.340, 131.00], ["M9", 130.140, 169.00], ["M9", 130.140, 175.00], ["M9", 130.140, 181.00], ["M9", 119.340, 169.00], ["M9", 119.340, 175.00], ["M9", 119.340, 181.00], ["M9", 173.340, 19.00], ["M9", 173.340, 25.00], ["M9", 173.340, 31.00], ["M9", 173.340, 69.00], ["M9", 173.340, 75.00], ["M9", 173.340, 81.00], ["M9", 173.340, 119.00], ["M9", 173.340, 125.00], ["M9", 173.340, 131.00], ["M9", 173.340, 169.00], ["M9", 173.340, 175.00], ["M9", 173.340, 181.00], ["M9", 227.340, 19.00], ["M9", 227.340, 25.00], ["M9", 227.340, 31.00], ["M9", 227.340, 69.00], ["M9", 227.340, 75.00], ["M9", 227.340, 81.00], ["M9", 227.340, 119.00], ["M9", 227.340, 125.00], ["M9", 227.340, 131.00], ["M9", 227.340, 169.00], ["M9", 227.340, 175.00], ["M9", 227.340, 181.00]]
-sources.VSS = [["M9", 49.140, 44.00], ["M9", 49.140, 50.00], ["M9", 49.140, 56.00], ["M9", 49.140, 94.00], ["M9", 49.140, 100.00], ["M9", 49.140, 106.00], ["M9", 49.140, 144.00], ["M9", 49.140, 150.00], ["M9", 49.140, 156.00], ["M9", 103.140, 44.00], ["M9", 103.140, 50.00], ["M9", 103.140, 56.00], ["M9", 92.340, 44.00], ["M9", 92.340, 50.00], ["M9", 92.340, 56.00], ["M9", 103.140, 94.00], ["M9", 103.140, 100.00], ["M9", 103.140, 106.00], ["M9", 92.340, 94.00], ["M9", 92.340, 100.00], ["M9", 92.340, 106.00], ["M9", 103.140, 144.00], ["M9", 103.140, 150.00], ["M9", 103.140, 156.00], ["M9", 92.340, 144.00], ["M9", 92.340, 150.00], ["M9", 92.340, 156.00], ["M9", 148.756, 44.00], ["M9", 157.140, 44.00], ["M9", 157.140, 50.00], ["M9", 157.140, 56.00], ["M9", 146.340, 44.00], ["M9", 146.340, 50.00], ["M9", 146.340, 56.00], ["M9", 157.140, 94.00], ["M9", 157.140, 100.00], ["M9", 157.140, 106.00], ["M9", 146.340, 94.00], ["M9", 146.340, 100.00], ["M9", 146.340, 106.00], ["M9", 157.140, 144.00], ["M9", 157.140, 150.00], ["M9", 157.140, 156.00], ["M9", 146.340, 144.00], ["M9", 146.340, 150.00], ["M9", 146.340, 156.00], ["M9", 200.340, 44.00], ["M9", 200.340, 50.00], ["M9", 200.340, 56.00], ["M9", 200.340, 94.00], ["M9", 200.340, 100.00], ["M9", 200.340, 106.00], ["M9", 200.340, 144.00], ["M9", 200.340, 150.00], ["M9", 200.340, 156.00], ["M9", 254.340, 44.00], ["M9", 254.340, 50.00], ["M9", 254.340, 56.00], ["M9", 243.540, 44.00], ["M9", 243.540, 50.00], ["M9", 243.540, 56.00], ["M9", 254.340, 94.00], ["M9", 254.340, 100.00], ["M9", 254.340, 106.00], ["M9", 243.540, 94.00], ["M9", 243.540, 100.00], ["M9", 243.540, 106.00], ["M9", 254.340, 144.00], ["M9", 254.340, 150.00], ["M9", 254.340, 156.00], ["M9", 243.540, 144.00], ["M9", 243.540, 150.00], ["M9", 243.540, 156.00]]
+sources.VDD = [["M9", 19.440, 11.61], ["M9", 19.440, 17.61], ["M9", 19.440, 23.61], ["M9", 14.040, 11.61], ["M9", 14.040, 17.61], ["M9", 14.040, 23.61], ["M9", 8.640, 11.61], ["M9", 8.640, 17.61], ["M9", 8.640, 23.61], ["M9", 19.440, 61.61], ["M9", 19.440, 67.61], ["M9", 19.440, 73.61], ["M9", 14.040, 61.61], ["M9", 14.040, 67.61], ["M9", 14.040, 73.61], ["M9", 8.640, 61.61], ["M9", 8.640, 67.61], ["M9", 8.640, 73.61], ["M9", 19.440, 111.61], ["M9", 19.440, 117.61], ["M9", 19.440, 123.61], ["M9", 14.040, 111.61], ["M9", 14.040, 117.61], ["M9", 14.040, 123.61], ["M9", 8.640, 111.61], ["M9", 8.640, 117.61], ["M9", 8.640, 123.61], ["M9", 19.440, 161.61], ["M9", 19.440, 167.61], ["M9", 19.440, 173.61], ["M9", 14.040, 161.61], ["M9", 14.040, 167.61], ["M9", 14.040, 173.61], ["M9", 8.640, 161.61], ["M9", 8.640, 167.61], ["M9", 8.640, 173.61], ["M9", 68.040, 11.61], ["M9", 68.040, 17.61], ["M9", 68.040, 23.61], ["M9", 62.640, 11.61], ["M9", 62.640, 17.61], ["M9", 62.640, 23.61], ["M9", 57.240, 11.61], ["M9", 57.240, 17.61], ["M9", 57.240, 23.61], ["M9", 68.040, 61.61], ["M9", 68.040, 67.61], ["M9", 68.040, 73.61], ["M9", 62.640, 61.61], ["M9", 62.640, 67.61], ["M9", 62.640, 73.61], ["M9", 57.240, 61.61], ["M9", 57.240, 67.61], ["M9", 57.240, 73.61], ["M9", 68.040, 111.61], ["M9", 68.040, 117.61], ["M9", 68.040, 123.61], ["M9", 62.640, 111.61], ["M9", 62.640, 117.61], ["M9", 62.640, 123.61], ["M9", 57.240, 111.61], ["M9", 57.240, 117.61], ["M9", 57.240, 123.61], ["M9", 68.040, 161.61], ["M9", 68.040, 167.61], ["M9", 68.040, 173.61], ["M9", 62.640, 161.61], ["M9", 62.640, 167.61], ["M9", 62.640, 173.61], ["M9", 57.240, 161.61], ["M9", 57.240, 167.61], ["M9", 57.240, 173.61], ["M9", 116.640, 11.61], ["M9", 116.640, 17.61], ["M9", 116.640, 23.61], ["M9", 111.240, 11.61], ["M9", 111.240, 17.61], ["M9", 111.240, 23.61], ["M9", 116.640, 61.61], ["M9", 116.640, 67.61], ["M9", 116.640, 73.61], ["M9", 111.240, 61.61], ["M9", 111.240, 67.61], ["M9", 111.240, 73.61], ["M9", 116.640, 111.61], ["M9", 116.640, 117.61], ["M9", 116.640, 123.61], ["M9", 111.240, 111.61], ["M9", 111.240, 117.61], ["M9", 111.240, 123.61], ["M9", 116.640, 161.61], ["M9", 116.640, 167.61], ["M9", 116.640, 173.61], ["M9", 111.240, 161.61], ["M9", 111.240, 167.61], ["M9", 111.240, 173.61], ["M9", 170.640, 11.61], ["M9", 170.640, 17.61], ["M9", 170.640, 23.61], ["M9", 165.240, 11.61], ["M9", 165.240, 17.61], ["M9", 165.240, 23.61], ["M9", 159.840, 11.61], ["M9", 159.840, 17.61], ["M9", 159.840, 23.61], ["M9", 170.640, 61.61], ["M9", 170.640, 67.61], ["M9", 170.640, 73.61], ["M9", 165.240, 61.61], ["M9", 165.240, 67.61], ["M9", 165.240, 73.61], ["M9", 159.840, 61.61], ["M9", 159.840, 67.61], ["M9", 159.840, 73.61], ["M9", 170.640, 111.61], ["M9", 170.640, 117.61], ["M9", 170.640, 123.61], ["M9", 165.240, 111.61], ["M9", 165.240, 117.61], ["M9", 165.240, 123.61], ["M9", 159.840, 111.61], ["M9", 159.840, 117.61], ["M9", 159.840, 123.61], ["M9", 170.640, 161.61], ["M9", 170.640, 167.61], ["M9", 170.640, 173.61], ["M9", 165.240, 161.61], ["M9", 165.240, 167.61], ["M9", 165.240, 173.61], ["M9", 159.840, 161.61], ["M9", 159.840, 167.61], ["M9", 159.840, 173.61], ["M9", 219.240, 11.61], ["M9", 219.240, 17.61], ["M9", 219.240, 23.61], ["M9", 213.840, 11.61], ["M9", 213.840, 17.61], ["M9", 213.840, 23.61], ["M9", 208.440, 11.61], ["M9", 208.440, 17.61], ["M9", 208.440, 23.61], ["M9", 219.240, 61.61], ["M9", 219.240, 67.61], ["M9", 219.240, 73.61], ["M9", 213.840, 61.61], ["M9", 213.840, 67.61], ["M9", 213.840, 73.61], ["M9", 208.440, 61.61], ["M9", 208.440, 67.61], ["M9", 208.440, 73.61], ["M9", 219.240, 111.61], ["M9", 219.240, 117.61], ["M9", 219.240, 123.61], ["M9", 213.840, 111.61], ["M9", 213.840, 117.61], ["M9", 213.840, 123.61], ["M9", 208.440, 111.61], ["M9", 208.440, 117.61], ["M9", 208.440, 123.61], ["M9", 219.240, 161.61], ["M9", 219.240, 167.61], ["M9", 219.240, 173.61], ["M9", 213.840, 161.61], ["M9", 213.840, 167.61], ["M9", 213.840, 173.61], ["M9", 208.440, 161.61], ["M9", 208.440, 167.61], ["M9", 208.440, 173.61], ["M9", 267.840, 11.61], ["M9", 267.840, 17.61], ["M9", 267.840, 23.61], ["M9", 262.440, 11.61], ["M9", 262.440, 17.61], ["M9", 262.440, 23.61], ["M9", 257.040, 11.61], ["M9", 257.040, 17.61], ["M9", 257.040, 23.61], ["M9", 267.840, 61.61], ["M9", 267.840, 67.61], ["M9", 267.840, 73.61], ["M9", 262.440, 61.61], ["M9", 262.440, 67.61], ["M9", 262.440, 73.61], ["M9", 257.040, 61.61], ["M9", 257.040, 67.61], ["M9", 257.040, 73.61], ["M9", 267.840, 111.61], ["M9", 267.840, 117.61], ["M9", 267.840, 123.61], ["M9", 262.440, 111.61], ["M9", 262.440, 117.61], ["M9", 262.440, 123.61], ["M9", 257.040, 111.61], ["M9", 257.040, 117.61], ["M9", 257.040, 123.61], ["M9", 267.840, 161.61], ["M9", 267.840, 167.61], ["M9", 267.840, 173.61], ["M9", 262.440, 161.61], ["M9", 262.440, 167.61], ["M9", 262.440, 173.61], ["M9", 257.040, 161.61], ["M9", 257.040, 167.61], ["M9", 257.040, 173.61]]
+sources.VSS = [["M9", 43.740, 36.61], ["M9", 43.740, 42.61], ["M9", 43.740, 48.61], ["M9", 38.340, 36.61], ["M9", 38.340, 42.61], ["M9", 38.340, 48.61], ["M9", 32.940, 36.61], ["M9", 32.940, 42.61], ["M9", 32.940, 48.61], ["M9", 43.740, 86.61], ["M9", 43.740, 92.61], ["M9", 43.740, 98.61], ["M9", 38.340, 86.61], ["M9", 38.340, 92.61], ["M9", 38.340, 98.61], ["M9", 32.940, 86.61], ["M9", 32.940, 92.61], ["M9", 32.940, 98.61], ["M9", 43.740, 136.61], ["M9", 43.740, 142.61], ["M9", 43.740, 148.61], ["M9", 38.340, 136.61], ["M9", 38.340, 142.61], ["M9", 38.340, 148.61], ["M9", 32.940, 136.61], ["M9", 32.940, 142.61], ["M9", 32.940, 148.61], ["M9", 92.340, 36.61], ["M9", 92.340, 42.61], ["M9", 92.340, 48.61], ["M9", 86.940, 36.61], ["M9", 86.940, 42.61], ["M9", 86.940, 48.61], ["M9", 81.540, 36.61], ["M9", 81.540, 42.61], ["M9", 81.540, 48.61], ["M9", 92.340, 86.61], ["M9", 92.340, 92.61], ["M9", 92.340, 98.61], ["M9", 86.940, 86.61], ["M9", 86.940, 92.61], ["M9", 86.940, 98.61], ["M9", 81.540, 86.61], ["M9", 81.540, 92.61], ["M9", 81.540, 98.61], ["M9", 92.340, 136.61], ["M9", 92.340, 142.61], ["M9", 92.340, 148.61], ["M9", 86.940, 136.61], ["M9", 86.940, 142.61], ["M9", 86.940, 148.61], ["M9", 81.540, 136.61], ["M9", 81.540, 142.61], ["M9", 81.540, 148.61], ["M9", 146.340, 36.61], ["M9", 146.340, 42.61], ["M9", 146.340, 48.61], ["M9", 140.940, 36.61], ["M9", 140.940, 42.61], ["M9", 140.940, 48.61], ["M9", 135.540, 36.61], ["M9", 135.540, 42.61], ["M9", 135.540, 48.61], ["M9", 146.340, 86.61], ["M9", 146.340, 92.61], ["M9", 146.340, 98.61], ["M9", 140.940, 86.61], ["M9", 140.940, 92.61], ["M9", 140.940, 98.61], ["M9", 135.540, 86.61], ["M9", 135.540, 92.61], ["M9", 135.540, 98.61], ["M9", 146.340, 136.61], ["M9", 146.340, 142.61], ["M9", 146.340, 148.61], ["M9", 140.940, 136.61], ["M9", 140.940, 142.61], ["M9", 140.940, 148.61], ["M9", 135.540, 136.61], ["M9", 135.540, 142.61], ["M9", 135.540, 148.61], ["M9", 194.940, 36.61], ["M9", 194.940, 42.61], ["M9", 194.940, 48.61], ["M9", 189.540, 36.61], ["M9", 189.540, 42.61], ["M9", 189.540, 48.61], ["M9", 184.140, 36.61], ["M9", 184.140, 42.61], ["M9", 184.140, 48.61], ["M9", 194.940, 86.61], ["M9", 194.940, 92.61], ["M9", 194.940, 98.61], ["M9", 189.540, 86.61], ["M9", 189.540, 92.61], ["M9", 189.540, 98.61], ["M9", 184.140, 86.61], ["M9", 184.140, 92.61], ["M9", 184.140, 98.61], ["M9", 194.940, 136.61], ["M9", 194.940, 142.61], ["M9", 194.940, 148.61], ["M9", 189.540, 136.61], ["M9", 189.540, 142.61], ["M9", 189.540, 148.61], ["M9", 184.140, 136.61], ["M9", 184.140, 142.61], ["M9", 184.140, 148.61], ["M9", 243.540, 36.61], ["M9", 243.540, 42.61], ["M9", 243.540, 48.61], ["M9", 238.140, 36.61], ["M9", 238.140, 42.61], ["M9", 238.140, 48.61], ["M9", 232.740, 36.61], ["M9", 232.740, 42.61], ["M9", 232.740, 48.61], ["M9", 243.540, 86.61], ["M9", 243.540, 92.61], ["M9", 243.540, 98.61], ["M9", 238.140, 86.61], ["M9", 238.140, 92.61], ["M9", 238.140, 98.61], ["M9", 232.740, 86.61], ["M9", 232.740, 92.61], ["M9", 232.740, 98.61], ["M9", 243.540, 136.61], ["M9", 243.540, 142.61], ["M9", 243.540, 148.61], ["M9", 238.140, 136.61], ["M9", 238.140, 142.61], ["M9", 238.140, 148.61], ["M9", 232.740, 136.61], ["M9", 232.740, 142.61], ["M9", 232.740, 148.61]]
