@@ -12,6 +12,22 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $results $reports
 
 # =============================================================
+# Names
+# =============================================================
+# A cell that shares its name with a net breaks the SPEF's name map: the
+# reader takes that net's nodes for the cell's pins and drops them, so
+# the clock tree's own nets lost their parasitics.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+        incr renamed
+    }
+}
+puts "final: $renamed cells renamed apart from their nets"
+
+# =============================================================
 # Database, netlist and abstract
 # =============================================================
 global_connect
