@@ -30,7 +30,24 @@ puts "final: $renamed cells renamed apart from their nets"
 # =============================================================
 # Database, netlist and abstract
 # =============================================================
+# global_connect passes over dont_touch cells, which left the clock
+# tree's buffers with their supply pins on no net. Nothing is resized
+# from here on, so the mark is lifted first.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 global_connect
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+if {$loose} {
+    error "final: $loose supply pins are on no net"
+}
 write_db $results/$design.odb
 
 set physical_only {}
