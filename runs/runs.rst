@@ -18,4 +18,8 @@ pass1      8bc1aeb  clock tree        -19.4      -0.47        -27.1 fast   n/a  
 pass1      8bc1aeb  global route      -138.7     -7.58        +10.0 fast   0         n/a    n/a          first_full_pass.rst
 pass1      8bc1aeb  sign-off          -139.8     -5.0         -4.5 FF      0         2,614  15,683       first_full_pass.rst
 pass2      8bc1aeb  clock tree        -0.58      -0.002       +5.0 fast    n/a       n/a    n/a          second_clock_tree.rst
+pass3      2076d38  detailed place    0.0        0.0          n/a          n/a       n/a    n/a          third_pass.rst
+pass3      2076d38  clock tree        -0.83      -0.004       +7.8 fast    n/a       n/a    n/a          third_pass.rst
+pass3      2076d38  global route      -24.4      -4.38        +5.4 fast    0         n/a    n/a          third_pass.rst
+pass3      2076d38  sign-off          -61.1      -3.0         -15.3 FF     0         448    15,417       third_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
