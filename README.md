@@ -85,9 +85,11 @@ The design is larger than planned (about 100,000 cells against about
 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
 half-sample feedback misalignment at the workload's bandwidth
 (doc/convergence.rst). The design is flat, so the requirement for flat timing
-across a hierarchy does not apply. Of the hand-off views, the Liberty models
-(one session a corner) were written only for the first pass; `make signoff`
-has not been run end to end from a clean checkout.
+across a hierarchy does not apply. `make views` wrote the hand-off views of
+the third pass (GDS, LEF, DEF, netlist, SPEF, the SDC of both modes, and
+Liberty at the slow, typical and fast corners, one session a corner) under
+build/, which is not committed; they carry the open items above. `make
+signoff` has not been run end to end from a clean checkout.
 
 ## Use
 
