@@ -75,7 +75,10 @@ Open, each with its row in signoff/pending:
   was not taken.
 - Setup at SS, -61.1 ps at 210 endpoints, and hold, -15.3 ps at FF, both
   following that spread; the worst setup path also has a register driving 10
-  loads at 246 ps slew. No ECO has been run on the routed database.
+  loads at 246 ps slew. An ECO with setup repair on the routed database
+  (`make eco ECO_REPAIRS="setup hold"`) crashed in repair_timing (signal 11
+  in the global router's callback as a cell was resized) before any change;
+  no other ECO has been run.
 - Slew: 228 pins over 320 ps at SS (the tie nets are split now; 3,777 on the
   first pass).
 - DRC: the macros' M4 to M9 stacks span the M9 strap's width, to cut the drop
