@@ -1,11 +1,10 @@
 # ---------------------------------------------------------------
-# backend.mk  clock tree, routing, final views, ECO and checks
+# backend.mk  clock tree, routing, ECO, final views and checks
 # ---------------------------------------------------------------
 # Included by the Makefile after its stage macro and folders.
 
 PLACED      ?= $(BUILD)/9_detail_place.odb
 FINAL       := $(BUILD)/final
-ECO_FINAL   := $(BUILD)/eco_final
 VIEWS       := $(BUILD)/views
 CHECKS      := $(BUILD)/checks
 DESIGN      := dpd_adapter
@@ -29,7 +28,7 @@ export FLOW_SETUP_REPAIR ?= -repair_tns 100
 # paths only.
 export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
 
-.PHONY: cts shift_hold route final eco eco_final views picture-clock picture-final \
+.PHONY: cts shift_hold route eco final views picture-clock picture-final \
         check-clock check-vt check-four-state check-scan check-cases
 
 # =============================================================
@@ -37,51 +36,40 @@ export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_g
 # =============================================================
 $(eval $(call stage,10_cts,$(PLACED),cts,$(FLOW_DONT_USE) $(FLOW_SETUP_REPAIR),$(BACKEND_COMMON) flow/scripts/clock_tree.tcl))
 $(eval $(call stage,11_shift_hold,$(BUILD)/10_cts.odb,shift_hold,$(FLOW_DONT_USE),$(BACKEND_COMMON) constraints/shift.sdc))
-$(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_DONT_USE) $(FLOW_ROUTE_SETUP_REPAIR),$(BACKEND_COMMON)))
+$(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER) $(FLOW_DONT_USE) $(FLOW_ROUTE_SETUP_REPAIR),$(BACKEND_COMMON) flow/scripts/routing.tcl))
 
 cts:        $(BUILD)/10_cts.odb
 shift_hold: $(BUILD)/11_shift_hold.odb
 route:      $(BUILD)/12_route.odb
 
 # =============================================================
-# Final database, netlist, parasitics and GDS
-# =============================================================
-# folder, routed database
-define final_stage
-$(1)/$(DESIGN).gds: $(2) flow/scripts/final.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
-	@mkdir -p $(LOGS) $(REPORTS)
-	rm -rf $(1).partial
-	FLOW_INPUT=$(2) FLOW_RESULTS=$(1).partial \
-	    openroad -no_splash -exit flow/scripts/final.tcl 2>&1 | tee $(LOGS)/$(notdir $(1)).log
-	rm -rf $(1)
-	mv $(1).partial $(1)
-endef
-
-$(eval $(call final_stage,$(FINAL),$(BUILD)/12_route.odb))
-final: $(FINAL)/$(DESIGN).gds
-
-# =============================================================
 # ECO
 # =============================================================
-# A scripted change on the routed database. It reads the sign-off
-# parasitics when given (ECO_SPEF_SLOW, ECO_SPEF_FAST), else the final
-# stage's own, and its result goes through the final stage again.
-# ECO_REPAIRS lists the repairs (hold, setup) and ECO_SDC the mode.
-ECO_SPEF_SLOW ?= $(FINAL)/$(DESIGN).spef
-ECO_SPEF_FAST ?= $(FINAL)/$(DESIGN).spef
-ECO_SDC       ?= $(CURDIR)/constraints/func.sdc
-ECO_REPAIRS   ?= hold
+# A scripted change on the routed database: the routed wires are
+# extracted, then FLOW_ECO_REPAIRS runs in order (design: slew, load and
+# fanout; setup; hold), and the touched nets are routed again in a second
+# session.
+export FLOW_ECO_REPAIRS      ?= design setup hold
+export FLOW_ECO_SETUP_REPAIR ?= -repair_tns 100
+export FLOW_ECO_HOLD_MARGIN  ?= 10
+export FLOW_ECO_SLEW_MARGIN  ?= 10
+export FLOW_ECO_SPEF          = $(BUILD)/13_eco_input.spef
 
-$(BUILD)/13_eco.odb: $(FINAL)/$(DESIGN).gds flow/scripts/eco.tcl $(BACKEND_COMMON)
+$(eval $(call stage,13_eco,$(BUILD)/12_route.odb,eco,$(FLOW_DONT_USE) $(FLOW_ECO_REPAIRS) $(FLOW_ECO_SETUP_REPAIR) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/routing.tcl))
+$(eval $(call stage,14_eco_route,$(BUILD)/13_eco.odb,eco_route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),flow/scripts/routing.tcl))
+eco: $(BUILD)/14_eco_route.odb
+
+# =============================================================
+# Final database, netlist, parasitics and GDS
+# =============================================================
+$(FINAL)/$(DESIGN).gds: $(BUILD)/14_eco_route.odb flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
-	FLOW_INPUT=$(FINAL)/$(DESIGN).odb FLOW_OUTPUT=$@.partial FLOW_SDC=$(ECO_SDC) \
-	    FLOW_SPEF_SLOW=$(ECO_SPEF_SLOW) FLOW_SPEF_FAST=$(ECO_SPEF_FAST) FLOW_ECO_REPAIRS="$(ECO_REPAIRS)" \
-	    openroad -no_splash -exit flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/13_eco.log
-	mv $@.partial $@
-
-$(eval $(call final_stage,$(ECO_FINAL),$(BUILD)/13_eco.odb))
-eco:       $(BUILD)/13_eco.odb
-eco_final: $(ECO_FINAL)/$(DESIGN).gds
+	rm -rf $(FINAL).partial
+	FLOW_INPUT=$< FLOW_RESULTS=$(FINAL).partial \
+	    openroad -no_splash -exit flow/scripts/final.tcl 2>&1 | tee $(LOGS)/final.log
+	rm -rf $(FINAL)
+	mv $(FINAL).partial $(FINAL)
+final: $(FINAL)/$(DESIGN).gds
 
 # =============================================================
 # Hand-off views

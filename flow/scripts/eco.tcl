@@ -1,7 +1,9 @@
 # ---------------------------------------------------------------
-# eco.tcl  timing ECO on the routed database
+# eco.tcl  electrical and timing repair on the routed database
 # ---------------------------------------------------------------
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/routing.tcl
 
 read_db $::env(FLOW_INPUT)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -13,14 +15,13 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
 # =============================================================
-# Sign-off parasitics
+# Extracted parasitics
 # =============================================================
-# Nets that the ECO leaves alone keep the extracted parasitics. Neither
-# a placement estimate nor an incremental global route may come first.
-# The first leaves the parasitics inconsistent (EST-0104), and the
-# second cannot build its trees on a routed database (RSZ-0074).
-read_spef -corner slow $::env(FLOW_SPEF_SLOW)
-read_spef -corner fast $::env(FLOW_SPEF_FAST)
+# The routed wires are extracted as the final stage extracts them, and
+# nets that the ECO leaves alone keep these parasitics. New nets get the
+# repair's own estimate.
+rename_cells_apart $block
+extract_to_spef $::env(FLOW_ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -32,7 +33,7 @@ proc slack_summary {label} {
         foreach {check delay} {setup max hold min} {
             set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
             set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-            set line [format "%-7s %-6s %-6s worst slack %s" $label $corner $check $slack]
+            set line [format "%-8s %-6s %-6s worst slack %s" $label $corner $check $slack]
             puts $handle $line
             puts "eco: $line"
         }
@@ -41,6 +42,7 @@ proc slack_summary {label} {
 }
 file delete $reports/eco_slack.rpt
 slack_summary before
+report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
 
 # =============================================================
 # Snapshot
@@ -75,36 +77,73 @@ foreach net [$block getNets] {
 # =============================================================
 # Repair
 # =============================================================
+# The global router follows each change from here on. Without it, the
+# first resize crashed the tool in the router's callback.
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M4-$::env(FLOW_MAX_LAYER)
+global_route -start_incremental
+
 # Cells already placed are locked, so only new and resized cells move.
+# They are kept by name, since a repair may remove a buffer.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [$inst getName]
     }
 }
 
-# FLOW_ECO_REPAIRS names the repairs, hold alone by default. A setup
-# repair far from closure on extracted parasitics has crashed the tool.
+proc set_status {names status} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+# FLOW_ECO_REPAIRS names the repairs in their order. repair_design passes
+# over nets that case analysis holds constant, and its loads' scan inputs
+# are among the slew misses, so the test inputs are freed while it runs.
 foreach repair $::env(FLOW_ECO_REPAIRS) {
     switch $repair {
-        setup   { repair_timing -setup {*}$::env(FLOW_SETUP_REPAIR) -verbose }
-        hold    { repair_timing -hold -hold_margin 10 -verbose }
+        design {
+            unset_case_analysis [get_ports {scan_en scan_mode}]
+            repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
+            set_case_analysis 0 [get_ports {scan_en scan_mode}]
+        }
+        setup   { repair_timing -setup {*}$::env(FLOW_ECO_SETUP_REPAIR) -verbose }
+        hold    { repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -verbose }
         default { error "eco: unknown repair $repair" }
     }
 }
+slack_summary repaired
+
+# A resized cell keeps its lock, and a larger one then overlaps its
+# neighbors, so it is freed to move too.
+set resized {}
+set still_locked {}
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {[lindex $before_inst($name) 0] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    } else {
+        lappend still_locked $name
+    }
+}
+set_status $resized PLACED
+set locked $still_locked
 
 # Where no gap is left near a new cell, its neighbors must move too.
 if {[catch {detailed_placement} message]} {
     puts "eco: legalization with locked cells failed ($message), so every cell may move"
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    set_status $locked PLACED
     detailed_placement -max_displacement {100 60}
 }
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+set_status $locked PLACED
 
 set touched {}
 foreach net [$block getNets] {
@@ -134,28 +173,14 @@ foreach net $touched {
     }
 }
 puts "eco: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # =============================================================
-# Fill, supplies and routing
+# Fill and supplies
 # =============================================================
-slack_summary repaired
+place_fill
 
-# The placer fills each gap with cells of its neighbors' threshold
-# flavor, so the fill of every flavor is listed.
-set fill_cells {}
-foreach flavor {L R SL} {
-    foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${pattern}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# A full global route gives every net a guide. Detailed routing keeps
-# the wires of untouched nets and routes the others.
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) -clock M4-$::env(FLOW_MAX_LAYER)
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
+# The touched nets are routed in a session of their own (eco_route.tcl):
+# here, with the timing graph, the parasitics and the global router held,
+# the detailed router ran past 44 GB on this machine.
 write_db $::env(FLOW_OUTPUT)

@@ -2,6 +2,7 @@
 # final.tcl  final database, netlist, parasitics and GDS
 # ---------------------------------------------------------------
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 read_db $::env(FLOW_INPUT)
 set_thread_count $::env(FLOW_THREADS)
@@ -14,18 +15,7 @@ file mkdir $results $reports
 # =============================================================
 # Names
 # =============================================================
-# A cell that shares its name with a net breaks the SPEF's name map: the
-# reader takes that net's nodes for the cell's pins and drops them, so
-# the clock tree's own nets lost their parasitics.
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        $inst rename ${name}_cell
-        incr renamed
-    }
-}
-puts "final: $renamed cells renamed apart from their nets"
+puts "final: [rename_cells_apart $block] cells renamed apart from their nets"
 
 # =============================================================
 # Database, netlist and abstract
@@ -70,15 +60,7 @@ write_def $results/$design.def
 # =============================================================
 # Parasitics
 # =============================================================
-# The kit has one set of extraction rules, so one SPEF serves every
-# corner. It is read once for each, since a single read_spef annotates
-# only the first corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/$design.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/$design.spef
-}
+extract_to_spef $results/$design.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

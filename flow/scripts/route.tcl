@@ -2,6 +2,7 @@
 # route.tcl  global route, repair, fill and detailed route
 # ---------------------------------------------------------------
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/routing.tcl
 
 read_db $::env(FLOW_INPUT)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -65,35 +66,14 @@ report_worst_slack -min
 # =============================================================
 # Fill and decap
 # =============================================================
-# Decap and filler cells have supply pins only. They are placed before
-# detailed routing, since decaps added after it can break spacing to
-# signal wires. The placer fills each gap with cells of its neighbors'
-# threshold flavor, so the fill of every flavor is listed.
-set fill_cells {}
-foreach flavor {L R SL} {
-    foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${pattern}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# Fill goes in before detailed routing, since decaps added after it can
+# break spacing to signal wires.
+place_fill
 
 # =============================================================
 # Detailed route
 # =============================================================
-detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set handle [open $reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "route: $violations routing violations"
+route_in_detail $reports/route_drc.rpt route
 
 # =============================================================
 # Antennas

@@ -100,7 +100,8 @@ signoff` has not been run end to end from a clean checkout.
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
-| `make final` | clock tree, routing and the final database, netlist, SPEF and GDS |
+| `make final` | clock tree, routing, the ECO on the routed database, and the final database, netlist, SPEF and GDS |
+| `make eco` | the ECO alone: extraction of the routed database, slew, setup and hold repair (flow/scripts/eco.tcl), then detailed routing of the touched nets in a session of its own (flow/scripts/eco_route.tcl) |
 | `make picture-clock`, `make picture-final` | the clock tree picture (runs/clock_tree.png) and the routed layout picture (runs/layout.png) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout and the views, then the whole `signoff` run and the project's own checks, stopping at the first failure |
