@@ -48,9 +48,10 @@ route:      $(BUILD)/12_route.odb
 # A scripted change on the routed database: the routed wires are
 # extracted, then FLOW_ECO_REPAIRS runs in order (design: slew, load and
 # fanout; setup; hold), and the touched nets are routed again in a second
-# session.
+# session. The repair sees the new nets by estimate only, so setup and hold
+# are repaired to 10 ps of margin.
 export FLOW_ECO_REPAIRS      ?= design setup hold
-export FLOW_ECO_SETUP_REPAIR ?= -repair_tns 100
+export FLOW_ECO_SETUP_REPAIR ?= -repair_tns 100 -setup_margin 10
 export FLOW_ECO_HOLD_MARGIN  ?= 10
 export FLOW_ECO_SLEW_MARGIN  ?= 10
 export FLOW_ECO_SPEF          = $(BUILD)/13_eco_input.spef
