@@ -63,7 +63,11 @@ eco: $(BUILD)/14_eco_route.odb
 # =============================================================
 # Final database, netlist, parasitics and GDS
 # =============================================================
-$(FINAL)/$(DESIGN).gds: $(BUILD)/14_eco_route.odb flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
+# The final stage reads the routed database. FINAL_SOURCE =
+# $(BUILD)/14_eco_route.odb takes the ECO's instead; its routing session
+# does not yet complete (README).
+FINAL_SOURCE ?= $(BUILD)/12_route.odb
+$(FINAL)/$(DESIGN).gds: $(FINAL_SOURCE) flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -rf $(FINAL).partial
 	FLOW_INPUT=$< FLOW_RESULTS=$(FINAL).partial \
