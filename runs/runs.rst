@@ -6,20 +6,22 @@ Each row is one run of the flow that decided something, with its record
 beside this file. Slack is at the slow corner on clk_core, hold at the corner
 named, and area is standard cells after the last stage reached.
 
-=========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
-run        RTL      stage reached     WNS (ps)   TNS (ns)     hold (ps)    overflow  DRC    area (um2)   record
-=========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
-run3       3e89921  detailed place    -777       -160.7       +18.7 ideal  0 (GRT)   n/a    13,301 synth first_placement.rst
-run4       acc5ef8  detailed place    -15.0      -0.84        +20.8 ideal  n/a       n/a    14,622       second_placement.rst
-run4       acc5ef8  clock tree        -39.2      -0.63        -8.3 fast    n/a       n/a    n/a          first_clock_tree.rst
-run4       acc5ef8  global route      -91.9      -28.2        n/a          0         n/a    n/a          first_clock_tree.rst
-pass1      8bc1aeb  detailed place    -14.5      -0.70        n/a          n/a       n/a    n/a          first_full_pass.rst
-pass1      8bc1aeb  clock tree        -19.4      -0.47        -27.1 fast   n/a       n/a    n/a          first_full_pass.rst
-pass1      8bc1aeb  global route      -138.7     -7.58        +10.0 fast   0         n/a    n/a          first_full_pass.rst
-pass1      8bc1aeb  sign-off          -139.8     -5.0         -4.5 FF      0         2,614  15,683       first_full_pass.rst
-pass2      8bc1aeb  clock tree        -0.58      -0.002       +5.0 fast    n/a       n/a    n/a          second_clock_tree.rst
-pass3      2076d38  detailed place    0.0        0.0          n/a          n/a       n/a    n/a          third_pass.rst
-pass3      2076d38  clock tree        -0.83      -0.004       +7.8 fast    n/a       n/a    n/a          third_pass.rst
-pass3      2076d38  global route      -24.4      -4.38        +5.4 fast    0         n/a    n/a          third_pass.rst
-pass3      2076d38  sign-off          -61.1      -3.0         -15.3 FF     0         448    15,417       third_pass.rst
-=========  =======  ================  =========  ===========  ===========  ========  =====  ===========  ==============================
+=========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
+run        RTL      stage reached     WNS (ps)   TNS (ns)     hold (ps)    overflow  DRC    area (um2)    record
+=========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
+run3       3e89921  detailed place    -777       -160.7       +18.7 ideal  0 (GRT)   n/a    13,301 synth  first_placement.rst
+run4       acc5ef8  detailed place    -15.0      -0.84        +20.8 ideal  n/a       n/a    14,622        second_placement.rst
+run4       acc5ef8  clock tree        -39.2      -0.63        -8.3 fast    n/a       n/a    n/a           first_clock_tree.rst
+run4       acc5ef8  global route      -91.9      -28.2        n/a          0         n/a    n/a           first_clock_tree.rst
+pass1      8bc1aeb  detailed place    -14.5      -0.70        n/a          n/a       n/a    n/a           first_full_pass.rst
+pass1      8bc1aeb  clock tree        -19.4      -0.47        -27.1 fast   n/a       n/a    n/a           first_full_pass.rst
+pass1      8bc1aeb  global route      -138.7     -7.58        +10.0 fast   0         n/a    n/a           first_full_pass.rst
+pass1      8bc1aeb  sign-off          -139.8     -5.0         -4.5 FF      0         2,614  15,683        first_full_pass.rst
+pass2      8bc1aeb  clock tree        -0.58      -0.002       +5.0 fast    n/a       n/a    n/a           second_clock_tree.rst
+pass3      2076d38  detailed place    0.0        0.0          n/a          n/a       n/a    n/a           third_pass.rst
+pass3      2076d38  clock tree        -0.83      -0.004       +7.8 fast    n/a       n/a    n/a           third_pass.rst
+pass3      2076d38  global route      -24.4      -4.38        +5.4 fast    0         n/a    n/a           third_pass.rst
+pass3      2076d38  sign-off          -61.1      -3.0         -15.3 FF     0         448    15,417        third_pass.rst
+pass4      2076d38  global route      -25.7      -7.19        +5.3 fast    0         n/a    n/a           fourth_pass.rst
+pass4      2076d38  sign-off          -60.3      -3.56        -14.7 FF     0         0      15,426        fourth_pass.rst
+=========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================

@@ -12,39 +12,40 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The third pass (runs/third_pass.rst) took
-the current RTL to a routed GDS with no router violation, and the whole
-`signoff` run on it ended in SIGNOFF FAIL: 20 checks passed, five failed only
-on rows of signoff/pending that no longer had anything under them (removed
-since), and setup, hold, slew and two DRC rules in the macros' supply stacks
-remain open, each listed in signoff/pending with its figure. No ECO has been
-run on the routed database yet.
+The design is **not signed off**. The fourth pass (runs/fourth_pass.rst) took
+the current RTL to a routed GDS with no router violation and with the macros'
+supply stacks redrawn, and the whole `signoff` run on it ended in SIGNOFF
+FAIL: drc failed only on its two pending rows, which nothing fails under any
+more (removed since), and setup, hold and slew remain open, each listed in
+signoff/pending with its figure. An ECO on the routed database is now part
+of the flow, but its routing session does not complete yet, so the signed
+database carries no ECO.
 
 ## Targets and results
 
 The targets are the specification's (doc/plan.rst); the measured figures name
-the run that gave them. "Third pass" is runs/third_pass.rst (RTL 2076d38,
-flow b70e77e, sign-off extraction); "first pass" is runs/first_full_pass.rst.
+the run that gave them. "Fourth pass" is runs/fourth_pass.rst (RTL 2076d38,
+flow 9c730ab, sign-off extraction); "third pass" is runs/third_pass.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -61.1 ps, 210 endpoints, TNS -3.0 ns | third pass, sign-off |
-| core clock, TT and FF | 904.224 ps | met | third pass, sign-off |
-| sample clock | 2034.505 ps | met | third pass, sign-off |
-| hold, every corner and mode | 8 ps uncertainty | -15.3 ps at FF (81 endpoints), -9.9 ps at SS, -4.2 ps at TT | third pass, sign-off |
-| shift mode, 100 MHz | 10 ns | setup met, hold as in func | third pass, sign-off |
-| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 384.8 ps; port registers 296.2 ps to 313.2 ps | scripts/check_clock, third pass |
-| port registers near their mean arrival | 45.2 ps (5% of the period) | met | third pass, sign-off |
-| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, third pass |
-| count against the reference model | equal | 35,817 = 35,817 | bench, third pass |
-| size | about 50,000 cells, ceiling 100,000 | 99,624 cells at synthesis (sign-off), 117,755 in the final netlist | third pass |
-| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, third pass |
-| SLVT share | at most 28% of cells | 4.17% | scripts/check_vt, third pass |
+| core clock, SS 0.63 V 100 C | 904.224 ps | WNS -60.3 ps, 263 endpoints, TNS -3.56 ns | fourth pass, sign-off |
+| core clock, TT and FF | 904.224 ps | met | fourth pass, sign-off |
+| sample clock | 2034.505 ps | met | fourth pass, sign-off |
+| hold, every corner and mode | 8 ps uncertainty | -14.7 ps at FF (51 endpoints), -3.0 ps at SS, -0.6 ps at TT | fourth pass, sign-off |
+| shift mode, 100 MHz | 10 ns | setup met, hold as in func | fourth pass, sign-off |
+| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 384.9 ps; port registers 293.8 ps to 311.4 ps | scripts/check_clock, fourth pass |
+| port registers near their mean arrival | 45.2 ps (5% of the period) | met | fourth pass, sign-off |
+| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, fourth pass |
+| count against the reference model | equal | 35,817 = 35,817 | bench, fourth pass |
+| size | about 50,000 cells, ceiling 100,000 | 99,624 cells at synthesis (sign-off), 117,875 in the final netlist | fourth pass |
+| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes on the synthesis that the third and fourth passes share |
+| SLVT share | at most 28% of cells | 4.52% | scripts/check_vt, fourth pass |
 | outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 56% placed, 58% after routing | third pass |
-| static IR drop | at most 3% per rail | VDD 2.71%, VSS 2.83% | third pass, sign-off |
+| static IR drop | at most 3% per rail | VDD 2.72%, VSS 2.83% | fourth pass, sign-off |
 | power, workload at TT | none | 106.5 mW | third pass, sign-off |
-| DRC | clean | M7.W.2 382 and M5.W.3 66 markers in the macros' supply stacks (107 of 532 windows checked) | third pass, sign-off |
-| LVS | clean | clean (metal traced to cell pins, no device extraction) | third pass, sign-off |
+| DRC | clean | no judged rule broken in the 107 of 532 windows checked | fourth pass, sign-off |
+| LVS | clean | clean (metal traced to cell pins, no device extraction) | fourth pass, sign-off |
 
 ## Status
 
@@ -53,36 +54,39 @@ reason from a report, a review or a failing test. One change has been made since
 listed in doc/plan.rst with the report line that called for it.
 
 Closed: the specification, the bit-exact and cycle-exact reference model, the
-full RTL, and the testbench. In the whole sign-off run of the third pass,
+full RTL, and the testbench. In the whole sign-off run of the fourth pass,
 lock, design, bench, coverage, mutants, gatesim (the 12 runs on the
-synthesized and the final netlist), size, equiv, structure, crossings,
-placement, macros, grid, parasitics, corners, sdc, constrained, exceptions,
-power and goals passed. rtl, routing, ir, lvs and clocks passed every item
-but the stale pending rows for the register miss, the short, the drop and the
-port-register skew, which the grid and RTL changes of this pass cleared.
-The own checks on its final netlist: scripts/check_scan (32 chains, 9,707
-flops, longest 306), scripts/check_four_state and scripts/check_vt pass;
-scripts/check_clock fails (384.8 ps). `make check-cases` shows each own check
+synthesized and the final netlist), size, equiv, rtl, structure, crossings,
+placement, macros, grid, lvs, ir, clocks, parasitics, corners, sdc,
+constrained, exceptions and power passed (routing and goals: see
+runs/fourth_pass.rst); drc failed only on its two stale pending rows. The own
+checks on its final netlist: scripts/check_scan (32 chains, 9,707 flops,
+longest 306), scripts/check_four_state and scripts/check_vt (4.52%) pass;
+scripts/check_clock fails (384.9 ps). `make check-cases` shows each own check
 failing on its bad input in tests/cases. `make ci` (.ci/run) passed from a
-fresh clone in 16.3 minutes on commit c293750.
+fresh clone in 24.3 minutes on commit 9c730ab.
 
 Open, each with its row in signoff/pending:
 
 - Clock insertion. The scripted tree (flow/scripts/clock_tree.tcl) gave 363.5
   ps at its stage, but after routing the clk_core arrivals spread from 148 ps
-  to 384.8 ps at SS, the gated branches arriving early. A repeater spine for
+  to 384.9 ps at SS, the gated branches arriving early. A repeater spine for
   the upper tree reached 347.8 ps at the stage but lost 71 ps of setup, so it
   was not taken.
-- Setup at SS, -61.1 ps at 210 endpoints, and hold, -15.3 ps at FF, both
-  following that spread; the worst setup path also has a register driving 10
-  loads at 246 ps slew. An ECO with setup repair on the routed database
-  (`make eco ECO_REPAIRS="setup hold"`) crashed in repair_timing (signal 11
-  in the global router's callback as a cell was resized) before any change;
-  no other ECO has been run.
-- Slew: 228 pins over 320 ps at SS (the tie nets are split now; 3,777 on the
-  first pass).
-- DRC: the macros' M4 to M9 stacks span the M9 strap's width, to cut the drop
-  at the macros, and their M7 and M5 pads break M7.W.2 and M5.W.3.
+- Setup at SS, -60.3 ps at 263 endpoints, and hold, -14.7 ps at FF, both
+  following that spread, and slew, 242 pins over 320 ps at SS (scan inputs
+  and long nets). The ECO (`make eco`; flow/scripts/eco.tcl, then
+  flow/scripts/eco_route.tcl) repairs all three on the routed database: on
+  the fourth pass it took setup from -60.3 ps to +2.9 ps and hold to +10.0
+  ps with its new nets estimated (130 slew buffers, 1,440 cells resized, 752
+  hold buffers). Its routing session does not complete: with the guides of
+  the incremental global route, 14,463 nets had pins outside their guides,
+  and with every net routed globally again, 676 nets that the ECO had not
+  touched came out of the first iteration broken and the router stopped on
+  signal 11. In the same session as the repair, the router ran past 44 GB of
+  the machine's 47 and was stopped. Until the routing session completes, the
+  final stage reads the route stage's database (FINAL_SOURCE in
+  flow/backend.mk), and the figures above carry no ECO.
 
 The design is larger than planned (about 100,000 cells against about
 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
@@ -91,7 +95,8 @@ half-sample feedback misalignment at the workload's bandwidth
 across a hierarchy does not apply. `make views` wrote the hand-off views of
 the third pass (GDS, LEF, DEF, netlist, SPEF, the SDC of both modes, and
 Liberty at the slow, typical and fast corners, one session a corner) under
-build/, which is not committed; they carry the open items above. `make
+build/, which is not committed; they carry the open items above, and they
+have not been written again for the fourth pass. `make
 signoff` has not been run end to end from a clean checkout.
 
 ## Use
