@@ -41,9 +41,9 @@ flow 9c730ab, sign-off extraction); "third pass" is runs/third_pass.rst.
 | size | about 50,000 cells, ceiling 100,000 | 99,624 cells at synthesis (sign-off), 117,875 in the final netlist | fourth pass |
 | withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes on the synthesis that the third and fourth passes share |
 | SLVT share | at most 28% of cells | 4.52% | scripts/check_vt, fourth pass |
-| outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 56% placed, 58% after routing | third pass |
+| outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 56% placed, 58% after routing | fourth pass |
 | static IR drop | at most 3% per rail | VDD 2.72%, VSS 2.83% | fourth pass, sign-off |
-| power, workload at TT | none | 106.5 mW | third pass, sign-off |
+| power, workload at TT | none | 106.5 mW | fourth pass, sign-off |
 | DRC | clean | no judged rule broken in the 107 of 532 windows checked | fourth pass, sign-off |
 | LVS | clean | clean (metal traced to cell pins, no device extraction) | fourth pass, sign-off |
 
@@ -93,10 +93,9 @@ The design is larger than planned (about 100,000 cells against about
 half-sample feedback misalignment at the workload's bandwidth
 (doc/convergence.rst). The design is flat, so the requirement for flat timing
 across a hierarchy does not apply. `make views` wrote the hand-off views of
-the third pass (GDS, LEF, DEF, netlist, SPEF, the SDC of both modes, and
+the fourth pass (GDS, LEF, DEF, netlist, SPEF, the SDC of both modes, and
 Liberty at the slow, typical and fast corners, one session a corner) under
-build/, which is not committed; they carry the open items above, and they
-have not been written again for the fourth pass. `make
+build/, which is not committed; they carry the open items above. `make
 signoff` has not been run end to end from a clean checkout.
 
 ## Use
