@@ -57,9 +57,9 @@ Closed: the specification, the bit-exact and cycle-exact reference model, the
 full RTL, and the testbench. In the whole sign-off run of the fourth pass,
 lock, design, bench, coverage, mutants, gatesim (the 12 runs on the
 synthesized and the final netlist), size, equiv, rtl, structure, crossings,
-placement, macros, grid, lvs, ir, clocks, parasitics, corners, sdc,
-constrained, exceptions and power passed (routing and goals: see
-runs/fourth_pass.rst); drc failed only on its two stale pending rows. The own
+placement, macros, grid, routing, lvs, ir, clocks, parasitics, corners,
+sdc, constrained, exceptions, power and goals passed; drc failed only on its
+two stale pending rows. The own
 checks on its final netlist: scripts/check_scan (32 chains, 9,707 flops,
 longest 306), scripts/check_four_state and scripts/check_vt (4.52%) pass;
 scripts/check_clock fails (384.9 ps). `make check-cases` shows each own check
