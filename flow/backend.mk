@@ -46,17 +46,21 @@ route:      $(BUILD)/12_route.odb
 # ECO
 # =============================================================
 # A scripted change on the routed database: the routed wires are
-# extracted, then FLOW_ECO_REPAIRS runs in order (design: slew, load and
-# fanout; setup; hold), and the touched nets are routed again in a second
+# extracted, then FLOW_ECO_REPAIRS runs in order (clock: the tree's
+# buffers stepped towards the insertion window; design: slew, load and
+# fanout; setup; hold), and the nets are routed again in a second
 # session. The repair sees the new nets by estimate only, so setup and hold
-# are repaired to 10 ps of margin.
-export FLOW_ECO_REPAIRS      ?= design setup hold
+# are repaired to 10 ps of margin, and the tree to 10 ps under the 350 ps
+# insertion cap.
+export FLOW_ECO_REPAIRS      ?= clock design setup hold
+export FLOW_ECO_CLOCK_CAP    ?= 340
+export FLOW_ECO_CLOCK_FLOOR  ?= 300
 export FLOW_ECO_SETUP_REPAIR ?= -repair_tns 100 -setup_margin 10
 export FLOW_ECO_HOLD_MARGIN  ?= 10
 export FLOW_ECO_SLEW_MARGIN  ?= 10
 export FLOW_ECO_SPEF          = $(BUILD)/13_eco_input.spef
 
-$(eval $(call stage,13_eco,$(BUILD)/12_route.odb,eco,$(FLOW_DONT_USE) $(FLOW_ECO_REPAIRS) $(FLOW_ECO_SETUP_REPAIR) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/routing.tcl))
+$(eval $(call stage,13_eco,$(BUILD)/12_route.odb,eco,$(FLOW_DONT_USE) $(FLOW_ECO_REPAIRS) $(FLOW_ECO_CLOCK_CAP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_REPAIR) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/routing.tcl flow/scripts/clock_balance.tcl))
 $(eval $(call stage,14_eco_route,$(BUILD)/13_eco.odb,eco_route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),flow/scripts/routing.tcl))
 eco: $(BUILD)/14_eco_route.odb
 

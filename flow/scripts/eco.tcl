@@ -4,6 +4,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/routing.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 read_db $::env(FLOW_INPUT)
 set_dont_use $::env(FLOW_DONT_USE)
@@ -112,6 +113,7 @@ foreach repair $::env(FLOW_ECO_REPAIRS) {
             repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
             set_case_analysis 0 [get_ports {scan_en scan_mode}]
         }
+        clock   { balance_clock_tree $::env(FLOW_ECO_CLOCK_CAP) $::env(FLOW_ECO_CLOCK_FLOOR) 3 }
         setup   { repair_timing -setup {*}$::env(FLOW_ECO_SETUP_REPAIR) -verbose }
         hold    { repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -verbose }
         default { error "eco: unknown repair $repair" }
