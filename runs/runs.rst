@@ -24,4 +24,6 @@ pass3      2076d38  global route      -24.4      -4.38        +5.4 fast    0    
 pass3      2076d38  sign-off          -61.1      -3.0         -15.3 FF     0         448    15,417        third_pass.rst
 pass4      2076d38  global route      -25.7      -7.19        +5.3 fast    0         n/a    n/a           fourth_pass.rst
 pass4      2076d38  sign-off          -60.3      -3.56        -14.7 FF     0         0      15,426        fourth_pass.rst
+pass5      2076d38  global route      -25.7      -7.19        +5.3 fast    0         n/a    n/a           fifth_pass.rst
+pass5      2076d38  ECO repair        +2.9 est.  n/a          +10.0 fast   n/a       n/a    n/a           fifth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================

@@ -18,8 +18,11 @@ supply stacks redrawn, and the whole `signoff` run on it ended in SIGNOFF
 FAIL: drc failed only on its two pending rows, which nothing fails under any
 more (removed since), and setup, hold and slew remain open, each listed in
 signoff/pending with its figure. An ECO on the routed database is now part
-of the flow, but its routing session does not complete yet, so the signed
-database carries no ECO.
+of the flow, but its routing session has not completed yet, so the signed
+database carries no ECO. The fifth pass (runs/fifth_pass.rst) rebuilt every
+stage from an empty build folder on a new machine with the same figures up
+to the route stage, and ran the ECO with a new clock-tree step; its routing
+session had not ended when these records were written.
 
 ## Targets and results
 
@@ -64,7 +67,8 @@ checks on its final netlist: scripts/check_scan (32 chains, 9,707 flops,
 longest 306), scripts/check_four_state and scripts/check_vt (4.52%) pass;
 scripts/check_clock fails (384.9 ps). `make check-cases` shows each own check
 failing on its bad input in tests/cases. `make ci` (.ci/run) passed from a
-fresh clone in 24.3 minutes on commit 9c730ab.
+fresh clone with an empty HOME in 19.3 minutes on commit b974cf1, on the
+machine of the fifth pass.
 
 Open, each with its row in signoff/pending:
 
@@ -72,7 +76,13 @@ Open, each with its row in signoff/pending:
   ps at its stage, but after routing the clk_core arrivals spread from 148 ps
   to 384.9 ps at SS, the gated branches arriving early. A repeater spine for
   the upper tree reached 347.8 ps at the stage but lost 71 ps of setup, so it
-  was not taken.
+  ps at the stage but lost 71 ps of setup, so it
+  was not taken. The ECO's clock step (flow/scripts/clock_balance.tcl)
+  took the latest register from 363.5 ps to 339.3 ps on the tree stage's
+  placement estimates, but on the fifth pass's extracted wires it left the
+  latest register at 397.4 ps after stepping 124 buffers stronger: the
+  cells that make those registers late are not on its ladder, and were not
+  read yet.
 - Setup at SS, -60.3 ps at 263 endpoints, and hold, -14.7 ps at FF, both
   following that spread, and slew, 242 pins over 320 ps at SS (scan inputs
   and long nets). The ECO (`make eco`; flow/scripts/eco.tcl, then
@@ -84,7 +94,11 @@ Open, each with its row in signoff/pending:
   and with every net routed globally again, 676 nets that the ECO had not
   touched came out of the first iteration broken and the router stopped on
   signal 11. In the same session as the repair, the router ran past 44 GB of
-  the machine's 47 and was stopped. Until the routing session completes, the
+  the machine's 47 and was stopped. The routing session now removes every
+  signal wire after its global route and routes all nets again; on the
+  fourth pass that passed its first iteration with no broken net before
+  the machine stopped, and on the fifth pass it was still running when
+  these records were written. Until the routing session completes, the
   final stage reads the route stage's database (FINAL_SOURCE in
   flow/backend.mk), and the figures above carry no ECO.
 
@@ -96,7 +110,10 @@ across a hierarchy does not apply. `make views` wrote the hand-off views of
 the fourth pass (GDS, LEF, DEF, netlist, SPEF, the SDC of both modes, and
 Liberty at the slow, typical and fast corners, one session a corner) under
 build/, which is not committed; they carry the open items above. `make
-signoff` has not been run end to end from a clean checkout.
+signoff` has not been run end to end from a clean checkout: the fifth pass
+rebuilt every stage from an empty build folder by `make detail_place`, `make
+route` and `make eco` in turn, but reached neither the final stage nor the
+sign-off run.
 
 ## Use
 
@@ -104,8 +121,8 @@ signoff` has not been run end to end from a clean checkout.
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
-| `make final` | clock tree, routing, the ECO on the routed database, and the final database, netlist, SPEF and GDS |
-| `make eco` | the ECO alone: extraction of the routed database, slew, setup and hold repair (flow/scripts/eco.tcl), then detailed routing of the touched nets in a session of its own (flow/scripts/eco_route.tcl) |
+| `make final` | clock tree, routing, and the final database, netlist, SPEF and GDS from the route stage's database (with FINAL_SOURCE=build/flow/14_eco_route.odb, from the ECO's) |
+| `make eco` | the ECO alone: extraction of the routed database, the clock-tree step, slew, setup and hold repair (flow/scripts/eco.tcl, flow/scripts/clock_balance.tcl), then global and detailed routing of every signal net in a session of its own (flow/scripts/eco_route.tcl) |
 | `make picture-clock`, `make picture-final` | the clock tree picture (runs/clock_tree.png) and the routed layout picture (runs/layout.png) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout and the views, then the whole `signoff` run and the project's own checks, stopping at the first failure |
