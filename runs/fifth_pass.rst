@@ -39,9 +39,9 @@ ECO repairs                            132 buffers on 71 slew nets; setup:
                                        buffers; then setup +2.94 ps and hold
                                        +10.00 ps at FF with the new nets
                                        estimated; 6,550 nets to route again
-ECO routing session                    running when this record was written
-                                       (every signal net routed again from a
-                                       new global route); no result yet
+ECO routing session                    every signal net routed again from a
+                                       new global route: 0 violations after
+                                       1 h 00 min (10 threads, peak 39.0 GB)
 =====================================  =========================================
 
 The route stage's extraction read setup -59.07 ps where the fourth pass's
@@ -66,5 +66,47 @@ pass); which registers are latest, and through which cells, was not read
 in this pass. The hold repair after it inserted 1,466 buffers, against 752
 on the fourth pass without the step.
 
-No sign-off run was made on this pass; the signed figures stay those of
-the fourth pass.
+==========================
+Sign-off on the ECO's GDS
+==========================
+
+The final stage read the ECO's routed database (``make final
+BUILD=build/pass5 FINAL_SOURCE=build/pass5/14_eco_route.odb``), and
+``signoff run signoff/dpd_adapter.toml -D build=build/pass5 -j 12 --record``
+ran on it (runs/signoff.csv holds its figures). It ended in SIGNOFF FAIL: 25
+checks passed, drc, lvs, routing and ir among them.
+
+=====================  ========================================================
+check                  result on the ECO's database (fourth pass without ECO)
+=====================  ========================================================
+setup, func, SS        -75.3 ps, 317 endpoints, 7.69 ns in all (-60.3 ps, 263)
+hold                   -28.5 ps at SS (4 endpoints), -19.4 ps at TT (4),
+                       -21.0 ps at FF (124), the same in shift mode (-14.7 ps
+                       at FF, 51)
+slew                   no pin over the limit (242 pins at SS); electrical
+                       failed only on its pending row, which nothing fails
+                       under on this database
+port skew, clk_core    49.7 ps against 45.2 ps, 3 of 167 port registers
+                       (met); u_mem_fb/wdata_q[52] at 350.5 ps, mean 300.9 ps
+cell area, power       15,572 um2, 106.8 mW (15,426 um2, 106.5 mW)
+=====================  ========================================================
+
+The ECO's repair, judged with its new nets estimated, had read setup +2.94
+ps and hold +10.00 ps; routing every net again, the clock nets included,
+moved the arrivals it had repaired against, and the step that made tree
+buffers stronger moved them too. Which of the two lost the 78 ps of setup
+was not separated in this pass. The worst setup path runs from
+u_window/g_chain[3].entry_a[2] into g_lane[3].u_lane/sum_1[17], as on the
+fourth pass, and the worst hold paths from SRAM write-data registers into
+scan inputs.
+
+Own checks on the ECO's final netlist: scripts/check_scan (32 chains shift
+9,707 flops, longest 306) passes; scripts/check_clock fails: latest clk_core
+register 397.4 ps (u_window/g_order[3].tap0[23]) against 350 ps, port
+registers 301.1 ps to 317.3 ps, now above the 300 ps floor. scripts/check_vt (SLVT
+5.47% of 119,556 cells) and scripts/check_four_state pass.
+
+The route stage's database stays the flow's signed source (FINAL_SOURCE in
+flow/backend.mk), and signoff/pending keeps the fourth pass's figures: on
+it, the ECO gains the slew limit and the port-register floor and loses
+setup, hold and port skew.

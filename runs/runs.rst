@@ -26,4 +26,5 @@ pass4      2076d38  global route      -25.7      -7.19        +5.3 fast    0    
 pass4      2076d38  sign-off          -60.3      -3.56        -14.7 FF     0         0      15,426        fourth_pass.rst
 pass5      2076d38  global route      -25.7      -7.19        +5.3 fast    0         n/a    n/a           fifth_pass.rst
 pass5      2076d38  ECO repair        +2.9 est.  n/a          +10.0 fast   n/a       n/a    n/a           fifth_pass.rst
+pass5      2076d38  sign-off (ECO)    -75.3      -7.69        -28.5 SS     0         0      15,572        fifth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================

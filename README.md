@@ -21,8 +21,12 @@ signoff/pending with its figure. An ECO on the routed database is now part
 of the flow, but its routing session has not completed yet, so the signed
 database carries no ECO. The fifth pass (runs/fifth_pass.rst) rebuilt every
 stage from an empty build folder on a new machine with the same figures up
-to the route stage, and ran the ECO with a new clock-tree step; its routing
-session had not ended when these records were written.
+to the route stage, and ran the ECO with a new clock-tree step. The ECO's
+routing session completed for the first time (every net routed again, 0
+violations in 1 h 00 min), and the whole sign-off run on its GDS cleared the
+slew limit but read setup -75.3 ps, hold -28.5 ps and a port skew of 49.7
+ps against 45.2 ps, all worse than without the ECO, so the route stage's
+database stays the signed source.
 
 ## Targets and results
 
@@ -95,10 +99,12 @@ Open, each with its row in signoff/pending:
   touched came out of the first iteration broken and the router stopped on
   signal 11. In the same session as the repair, the router ran past 44 GB of
   the machine's 47 and was stopped. The routing session now removes every
-  signal wire after its global route and routes all nets again; on the
-  fourth pass that passed its first iteration with no broken net before
-  the machine stopped, and on the fifth pass it was still running when
-  these records were written. Until the routing session completes, the
+  signal wire after its global route and routes all nets again, which
+  completed on the fifth pass with 0 violations; but the sign-off run on
+  that GDS read setup -75.3 ps and hold -28.5 ps, since routing the clock
+  nets again and the clock step moved the arrivals that the repair had
+  used (runs/fifth_pass.rst). Next: keep the clock nets' wires, leave the
+  clock step out, and repair against the rerouted clock. Until the routing session completes, the
   final stage reads the route stage's database (FINAL_SOURCE in
   flow/backend.mk), and the figures above carry no ECO.
 
@@ -112,8 +118,8 @@ Liberty at the slow, typical and fast corners, one session a corner) under
 build/, which is not committed; they carry the open items above. `make
 signoff` has not been run end to end from a clean checkout: the fifth pass
 rebuilt every stage from an empty build folder by `make detail_place`, `make
-route` and `make eco` in turn, but reached neither the final stage nor the
-sign-off run.
+route` and `make eco` in turn, then `make final` on the ECO's database and the whole
+sign-off run, but not as one `make signoff` invocation.
 
 ## Use
 
