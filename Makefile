@@ -10,6 +10,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 
 FLOW_THREADS   ?= 8
 SIGNOFF_CONFIG ?= signoff/dpd_adapter.toml
+SIGNOFF_FLAGS  ?=
 
 BUILD        ?= build/flow
 FLOW_VARIANT ?= base
@@ -153,7 +154,7 @@ ci-floorplan: $(BUILD)/7_scan_stitch.odb
 # Every stage from synthesis to the GDS and the hand-off views, the whole
 # sign-off run, then the own checks; make stops at the first failure.
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(BUILD))
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(BUILD)) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-cases check-vt check-four-state check-scan check-clock
 
 clean:

@@ -28,7 +28,7 @@ export FLOW_SETUP_REPAIR ?= -repair_tns 100
 # paths only.
 export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
 
-.PHONY: cts shift_hold route eco final views picture-clock picture-final \
+.PHONY: cts shift_hold route eco vt_eco final views picture-clock picture-final \
         check-clock check-vt check-four-state check-scan check-cases
 
 # =============================================================
@@ -65,12 +65,32 @@ $(eval $(call stage,14_eco_route,$(BUILD)/13_eco.odb,eco_route,$(FLOW_MIN_LAYER)
 eco: $(BUILD)/14_eco_route.odb
 
 # =============================================================
+# Threshold ECO
+# =============================================================
+# A scripted change on the routed database that swaps cells between
+# threshold flavours only (flow/scripts/vt_eco.tcl): no cell moves and
+# every wire stays, so the extracted parasitics hold and no routing
+# follows. The clock cap and floor are those of scripts/check_clock, less
+# 5 ps of cap; hold and slew steps keep 5 ps of margin, and a cell goes
+# slower for hold only with 25 ps of setup slack.
+export FLOW_VT_REPAIRS      ?= clock skew setup skew setup hold slew
+export FLOW_VT_CLOCK_CAP    ?= 345
+export FLOW_VT_CLOCK_FLOOR  ?= 300
+export FLOW_VT_SETUP_MARGIN ?= 5
+export FLOW_VT_HOLD_MARGIN  ?= 5
+export FLOW_VT_SETUP_GUARD  ?= 25
+export FLOW_VT_SPEF          = $(BUILD)/13_vt_eco_input.spef
+
+$(eval $(call stage,13_vt_eco,$(BUILD)/12_route.odb,vt_eco,$(FLOW_DONT_USE) $(FLOW_VT_REPAIRS) $(FLOW_VT_CLOCK_CAP) $(FLOW_VT_CLOCK_FLOOR) $(FLOW_VT_SETUP_MARGIN) $(FLOW_VT_HOLD_MARGIN) $(FLOW_VT_SETUP_GUARD),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/vt_steps.tcl))
+vt_eco: $(BUILD)/13_vt_eco.odb
+
+# =============================================================
 # Final database, netlist, parasitics and GDS
 # =============================================================
-# The final stage reads the routed database. FINAL_SOURCE =
-# $(BUILD)/14_eco_route.odb takes the ECO's instead; its routing session
-# does not yet complete (README).
-FINAL_SOURCE ?= $(BUILD)/12_route.odb
+# The final stage reads the threshold ECO's database. FINAL_SOURCE =
+# $(BUILD)/12_route.odb takes the route stage's instead, and
+# $(BUILD)/14_eco_route.odb the rerouting ECO's (README).
+FINAL_SOURCE ?= $(BUILD)/13_vt_eco.odb
 $(FINAL)/$(DESIGN).gds: $(FINAL_SOURCE) flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -rf $(FINAL).partial

@@ -50,11 +50,14 @@ proc clock_registers_below {inst} {
 proc balance_clock_tree {cap floor rounds} {
     global clock_below clock_register_pins
     set block [ord::get_db_block]
-    set ladder [lmap name {BUFx8 BUFx12 BUFx16f BUFx24} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+    # The ladder of drive strengths, each in the threshold flavour of the
+    # tree's own cells.
+    set ladder {BUFx8 BUFx12 BUFx16f BUFx24}
     set tree {}
     foreach inst [$block getInsts] {
         set level [clock_tree_level $inst]
-        if {$level >= 0 && [lsearch -exact $ladder [$inst getMaster]] >= 0} {
+        if {$level >= 0 && [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] - base] \
+            && [lsearch -exact $ladder $base] >= 0} {
             lappend tree [list $level $inst]
         }
     }
@@ -76,7 +79,8 @@ proc balance_clock_tree {cap floor rounds} {
             }
             set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
             set late [tcl::mathfunc::max {*}$arrivals]
-            set position [lsearch -exact $ladder [$inst getMaster]]
+            regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] - base flavour
+            set position [lsearch -exact $ladder $base]
             set step 0
             if {$late > $cap && $position < [llength $ladder] - 1} {
                 set step 1
@@ -87,7 +91,7 @@ proc balance_clock_tree {cap floor rounds} {
             }
             if {$step} {
                 $inst setDoNotTouch 0
-                $inst swapMaster [lindex $ladder [expr {$position + $step}]]
+                $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + $step}]]_ASAP7_75t_$flavour]
                 $inst setDoNotTouch 1
             }
         }

@@ -30,14 +30,9 @@ set_propagated_clock [all_clocks]
 proc slack_summary {label} {
     global reports
     set handle [open $reports/eco_slack.rpt a]
-    foreach corner {slow fast} {
-        foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-            set line [format "%-8s %-6s %-6s worst slack %s" $label $corner $check $slack]
-            puts $handle $line
-            puts "eco: $line"
-        }
+    foreach line [worst_slack_lines $label] {
+        puts $handle $line
+        puts "eco: $line"
     }
     close $handle
 }

@@ -29,3 +29,17 @@ proc extract_to_spef {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# The worst setup and hold slack at each corner, one line each, for the
+# ECO stages' reports.
+proc worst_slack_lines {label} {
+    set lines {}
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+            lappend lines [format "%-9s %-6s %-6s worst slack %s" $label $corner $check $slack]
+        }
+    }
+    return $lines
+}
