@@ -172,8 +172,9 @@ The findings are listed below.
      - At most 350 ps latest arrival, port registers from 300 ps, and hold of
        the coef outputs checked against a clock that carries the actuators'
        350 ps latency. A scripted clk_core tree replaces the stock builder.
-     - scripts/check_clock in the back end; open at 366.1 ps (runs/
-       second_clock_tree.rst)
+     - scripts/check_clock in the back end; passes on the sixth pass after
+       the threshold ECO, 344.7 ps and port registers from 300.7 ps (runs/
+       sixth_pass.rst)
    * - DR-19
      - An asynchronous reset assertion changed valid and ready between clock
        edges, at the neighbours' sampling edge.
@@ -221,8 +222,8 @@ The following limits remain.
   often set on valid sets at normal drive. Both are stated in the
   specification, sections "Normalization by 1/a0 and fit check" and "Diagonal
   floor and reciprocals".
-* The clock insertion of DR-18 is still open: 558.1 ps on the routed first
-  pass with the stock tree, 366.1 ps with the scripted tree at its stage.
-* Slew checks fail on nets driven by single tie cells, which feed constant
-  inputs of the wrapped multipliers and adders with up to 453 pins a net
-  (runs/first_full_pass.rst).
+* The clock insertion of DR-18 is met only after the threshold ECO: the
+  routed tree alone reaches 384.7 ps (runs/sixth_pass.rst).
+* Slew checks fail on 7 pins at the slow corner after the threshold ECO
+  (scan inputs and u_mem_bas3 nets); the tie-cell nets of the first pass are
+  split since (runs/sixth_pass.rst).

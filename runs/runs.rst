@@ -27,4 +27,8 @@ pass4      2076d38  sign-off          -60.3      -3.56        -14.7 FF     0    
 pass5      2076d38  global route      -25.7      -7.19        +5.3 fast    0         n/a    n/a           fifth_pass.rst
 pass5      2076d38  ECO repair        +2.9 est.  n/a          +10.0 fast   n/a       n/a    n/a           fifth_pass.rst
 pass5      2076d38  sign-off (ECO)    -75.3      -7.69        -28.5 SS     0         0      15,572        fifth_pass.rst
+pass6      2076d38  global route      -25.7      -7.19        +5.3 fast    0         n/a    n/a           sixth_pass.rst
+pass6      2076d38  sign-off          -61.8      -5.41        -15.0 FF     0         0      15,426        sixth_pass.rst
+pass6      2076d38  threshold ECO     -3.89      n/a          +1.1 fast    n/a       n/a    n/a           sixth_pass.rst
+pass6      2076d38  sign-off (Vt)     -3.9       -0.004       +1.1 FF      0         0      15,426        sixth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
