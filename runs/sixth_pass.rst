@@ -178,6 +178,24 @@ DRC and IR drop, from the sign-off run's summary::
     PASS  ir    2 of 2 items passed (2.83% on the worse rail)
 
 
+==================================
+A clean run of the threshold ECO
+==================================
+
+``make signoff FLOW_THREADS=10`` then ran as one invocation in a fresh clone
+of commit 027a638, the flow with the threshold ECO, in 1 h 50 min. Its
+detailed router gave other wires than the first clean run's (0 violations
+in 32 min 12 s, peak 40.5 GB; setup -57.9 ps before the ECO, where the
+first read -61.8 ps), so the figures differ a little. The ECO took setup
+to -6.06 ps, hold to +1.85 ps at FF and the slew misses to 7 pins, with
+clk_core registers from 276.3 ps to 345.1 ps. The sign-off run ended in
+SIGNOFF FAIL: 25 checks passed, slack (setup -6.1 ps at 2 endpoints, 7.9 ps
+in all) and electrical (the same 7 slew pins) failed only on their pending
+rows, and record failed because that commit's runs/signoff.csv still held
+the fifth pass's figures (setup -75.3 ps, hold -28.5 ps), which the next
+commit replaced. make stopped there, so the own checks did not run in that
+invocation.
+
 =========================
 A faster tree, not routed
 =========================

@@ -74,7 +74,11 @@ the own checks, stopping at scripts/check_clock (384.7 ps), the last of
 them. That commit's flow had no threshold ECO; the sixth pass's ECO, final
 stage, views, sign-off run and own checks then ran by `make signoff` on the
 stages of that clean run, whose content hashes the later commits do not
-change. `make ci` (.ci/run) passed from a fresh clone with an empty HOME
+change. A second clean `make signoff`, of commit 027a638 with the threshold
+ECO, ran every stage and the sign-off run, which read setup -6.1 ps and the
+same 7 slew pins (its router's wires differ a little) and failed its record
+check against that commit's stale runs/signoff.csv, so make stopped before
+the own checks (runs/sixth_pass.rst). `make ci` (.ci/run) passed from a fresh clone with an empty HOME
 in 9.0 minutes on commit 027a638, on the machine of the sixth pass.
 
 Open, each with its row in signoff/pending:
