@@ -28,7 +28,7 @@ export FLOW_SETUP_REPAIR ?= -repair_tns 100
 # paths only.
 export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
 
-.PHONY: cts shift_hold route eco vt_eco final views picture-clock picture-final \
+.PHONY: cts shift_hold route eco vt_eco net_eco final views picture-clock picture-final \
         check-clock check-vt check-four-state check-scan check-cases
 
 # =============================================================
@@ -85,12 +85,34 @@ $(eval $(call stage,13_vt_eco,$(BUILD)/12_route.odb,vt_eco,$(FLOW_DONT_USE) $(FL
 vt_eco: $(BUILD)/13_vt_eco.odb
 
 # =============================================================
+# Net ECO
+# =============================================================
+# A scripted change of a few nets on the threshold ECO's database
+# (flow/scripts/net_eco.tcl): a buffer in front of the far loads of each
+# net over the slew limit, and a larger size for cells of paths short of
+# setup by less than the margin where hold keeps 5 ps. New and grown
+# cells take fill sites in their own row; only their nets are routed
+# again, every other wire stays. The buffer is of the slowest flavour, and
+# after routing the new wires are extracted and cells of paths short of
+# hold go slower, as in the threshold ECO.
+export FLOW_NET_REPAIRS      ?= slew setup
+export FLOW_NET_BUFFER       ?= BUFx4f_ASAP7_75t_R
+export FLOW_NET_NEAR         ?= 20
+export FLOW_NET_SETUP_MARGIN ?= 3
+export FLOW_NET_HOLD_GUARD   ?= 5
+export FLOW_NET_SPEF          = $(BUILD)/14_net_eco_input.spef
+
+$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_HOLD_GUARD) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
+net_eco: $(BUILD)/14_net_eco.odb
+
+# =============================================================
 # Final database, netlist, parasitics and GDS
 # =============================================================
-# The final stage reads the threshold ECO's database. FINAL_SOURCE =
-# $(BUILD)/12_route.odb takes the route stage's instead, and
-# $(BUILD)/14_eco_route.odb the rerouting ECO's (README).
-FINAL_SOURCE ?= $(BUILD)/13_vt_eco.odb
+# The final stage reads the net ECO's database. FINAL_SOURCE =
+# $(BUILD)/13_vt_eco.odb takes the threshold ECO's instead,
+# $(BUILD)/12_route.odb the route stage's, and $(BUILD)/14_eco_route.odb
+# the rerouting ECO's (README).
+FINAL_SOURCE ?= $(BUILD)/14_net_eco.odb
 $(FINAL)/$(DESIGN).gds: $(FINAL_SOURCE) flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -rf $(FINAL).partial

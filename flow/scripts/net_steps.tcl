@@ -1,0 +1,441 @@
+# ---------------------------------------------------------------
+# net_steps.tcl  placement in the fill, sizing and buffering of a few nets
+# ---------------------------------------------------------------
+# Sourced by net_eco.tcl. A cell that grows or a buffer that is added
+# takes the sites of fill cells (decaps and fillers, which have supply
+# pins only) in its own row; no other cell moves, so only the nets of
+# the changed cells lose their wires.
+
+# =============================================================
+# Rows and the fill in them
+# =============================================================
+proc net_is_fill {master_name} {
+    return [regexp {^(DECAPx[0-9]+|FILLER|FILLERxp5)_ASAP7_75t_(R|L|SL)$} $master_name]
+}
+
+# An index of every placed instance by row: row y origin to a list of
+# {x_min x_max instance}. A taller cell (an SRAM) is listed in every row
+# that it covers. The SRAMs split a row into segments of the same y, so
+# net_row_info holds a list of {x_min x_max site height orient} a y.
+proc net_build_rows {} {
+    global net_rows net_row_info
+    set block [ord::get_db_block]
+    set net_rows [dict create]
+    set net_row_info [dict create]
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        lassign [$row getOrigin] x y
+        set box [$row getBBox]
+        dict lappend net_row_info $y [list [$box xMin] [$box xMax] [$site getWidth] [$site getHeight] [$row getOrient]]
+        dict set net_rows $y {}
+    }
+    set ys [lsort -integer [dict keys $net_row_info]]
+    set height [lindex [dict get $net_row_info [lindex $ys 0]] 0 3]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+            if {[dict exists $net_rows $y]} {
+                dict lappend net_rows $y [list [$box xMin] [$box xMax] $inst]
+            }
+        }
+    }
+}
+
+# The instances of row y that overlap x_min..x_max, skipping one.
+proc net_row_overlaps {y x_min x_max skip} {
+    global net_rows
+    set found {}
+    foreach entry [dict get $net_rows $y] {
+        lassign $entry a b inst
+        if {$a < $x_max && $b > $x_min && $inst ne $skip} {
+            lappend found $entry
+        }
+    }
+    return $found
+}
+
+# The row segment of y that holds x_min..x_max, or {}.
+proc net_segment {y x_min x_max} {
+    foreach segment [dict get $::net_row_info $y] {
+        lassign $segment row_min row_max
+        if {$x_min >= $row_min && $x_max <= $row_max} {
+            return $segment
+        }
+    }
+    return {}
+}
+
+# Whether x_min..x_max of row y holds nothing but fill (and skip).
+proc net_span_free {y x_min x_max skip} {
+    if {[net_segment $y $x_min $x_max] eq {}} {
+        return 0
+    }
+    foreach entry [net_row_overlaps $y $x_min $x_max $skip] {
+        if {![net_is_fill [[[lindex $entry 2] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Removes the fill of x_min..x_max in row y and enters inst there. The
+# fill's sites on either side are filled again by place_fill.
+proc net_take_span {y x_min x_max inst} {
+    global net_rows net_removed_fill
+    foreach entry [net_row_overlaps $y $x_min $x_max $inst] {
+        set fill [lindex $entry 2]
+        set entries [dict get $net_rows $y]
+        set index [lsearch -exact -index 2 $entries $fill]
+        dict set net_rows $y [lreplace $entries $index $index]
+        odb::dbInst_destroy $fill
+        incr net_removed_fill
+    }
+    set entries [dict get $net_rows $y]
+    set index [lsearch -exact -index 2 $entries $inst]
+    if {$index >= 0} {
+        set entries [lreplace $entries $index $index]
+    }
+    lappend entries [list $x_min $x_max $inst]
+    dict set net_rows $y $entries
+}
+
+# The free spot for a cell of the given width nearest to x y (database
+# units) within max_rows rows, as {x y orient}, or {}.
+proc net_find_spot {x y width max_rows} {
+    global net_row_info
+    set best {}
+    set best_cost {}
+    dict for {row_y segments} $net_row_info {
+        lassign [lindex $segments 0] row_min - site height
+        if {abs($row_y - $y) > $max_rows * $height} {
+            continue
+        }
+        set start [expr {$row_min + (($x - $row_min) / $site) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach x_try [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                set cost [expr {abs($x_try - $x) + abs($row_y - $y)}]
+                if {$best_cost ne {} && $cost >= $best_cost} {
+                    continue
+                }
+                if {[net_span_free $row_y $x_try [expr {$x_try + $width}] NULL]} {
+                    set orient [lindex [net_segment $row_y $x_try [expr {$x_try + $width}]] 4]
+                    set best [list $x_try $row_y $orient]
+                    set best_cost $cost
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# =============================================================
+# Net and instance names
+# =============================================================
+proc net_db_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    }
+    return $net
+}
+
+# Marks every signal net of an instance for routing again.
+proc net_mark_nets {inst} {
+    global net_touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set net_touched [$net getName] 1
+        }
+    }
+}
+
+proc net_allowed {master_name} {
+    foreach pattern $::env(FLOW_DONT_USE) {
+        if {[string match $pattern $master_name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# =============================================================
+# Slew: a buffer in front of the far loads
+# =============================================================
+# For each net with a pin over its slew limit, the loads farther than
+# near (um) from the driver move behind a new buffer, placed in the fill
+# nearest the middle between the driver and those loads.
+proc net_slew_step {buffer_cell near} {
+    global net_changes
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach pin [vt_slew_violators] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+        error "net_eco: no cell $buffer_cell"
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set db_net [net_db_net $name]
+        set driver ""
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$db_net getBTerms]]} {
+            puts "net_eco: slew net $name has no cell driver or a port, left"
+            continue
+        }
+        lassign [$driver getAvgXY] - dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] - lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) > $near * $dbu} {
+                lappend far $iterm
+                incr sx $lx
+                incr sy $ly
+            }
+        }
+        if {![llength $far]} {
+            puts "net_eco: slew net $name has no load farther than $near um, left"
+            continue
+        }
+        set tx [expr {($dx + $sx / [llength $far]) / 2}]
+        set ty [expr {($dy + $sy / [llength $far]) / 2}]
+        set spot [net_find_spot $tx $ty [$master getWidth] 6]
+        if {$spot eq {}} {
+            error "net_eco: no free sites for a buffer on $name"
+        }
+        lassign $spot x y orient
+        set load_pins [lmap iterm $far {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        set load_pins [lmap pin_name $load_pins {string map {"\\" ""} $pin_name}]
+        set buffer_name net_eco_slew_[incr count]
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[llength $far] == [llength $loads]} {
+            insert_buffer -buffer_cell $buffer_cell -net $name -location $location \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+        } else {
+            insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins -location $location \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+        }
+        # The buffer is the new driver of the far loads.
+        set inst NULL
+        foreach iterm [[[lindex $far 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "NULL" || [$inst getMaster] ne $master} {
+            error "net_eco: no buffer drives the far loads of $name"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        net_take_span $y $x [expr {$x + [$master getWidth]}] $inst
+        net_mark_nets $inst
+        lappend net_changes [format "slew   %-40s %s at (%.3f, %.3f) drives %d of %d loads of %s" \
+            [$inst getName] $buffer_cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [llength $far] [llength $loads] $name]
+        puts "net_eco: [lindex $net_changes end]"
+    }
+}
+
+# =============================================================
+# Setup: larger cells on the failing paths
+# =============================================================
+# The larger cells of an instance's family and flavour (same function
+# and pins, more drive), narrowest first.
+proc net_larger_masters {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^([A-Z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $name - family - flavour]} {
+        return {}
+    }
+    set width [[$inst getMaster] getWidth]
+    set larger {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set other [$master getName]
+            if {[regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $other]
+                && $other ne $name && [$master getWidth] > $width && [net_allowed $other]} {
+                lappend larger [list [$master getWidth] $master]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $larger] {lindex $entry 1}]
+}
+
+# The left edge nearest inst's own at which master fits in inst's sites
+# and free fill, or "".
+proc net_resize_spot {inst master} {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set x0 [$box xMin]
+    set grow [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
+    set site [lindex [dict get $::net_row_info $y] 0 2]
+    for {set shift 0} {$shift <= $grow} {incr shift $site} {
+        set x [expr {$x0 - $shift}]
+        if {[net_span_free $y $x [expr {$x + [$master getWidth]}] $inst]} {
+            return $x
+        }
+    }
+    return ""
+}
+
+# Puts inst on master at its spot, which net_resize_spot found.
+proc net_resize {inst master x} {
+    set y [[$inst getBBox] yMin]
+    $inst swapMaster $master
+    $inst setLocation $x $y
+    net_take_span $y $x [expr {$x + [$master getWidth]}] $inst
+}
+
+proc net_worst {delay scene} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+# The capturing register of each setup path below margin takes its
+# faster flavour, and the path's cells grow, one at a time,
+# where the path's slack gains, the worst setup slack does not lose and
+# hold at the cell stays above hold_guard. Rounds stop when a round
+# changes nothing.
+proc net_setup_step {margin hold_guard rounds} {
+    global net_changes
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 50 \
+            -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+        set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
+        set grown 0
+        foreach endpoint $endpoints {
+            set cells {}
+            set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]] 0]
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
+            }
+            # The capturing register's faster flavour has the same
+            # outline and pins and a shorter setup time.
+            set end_inst [vt_find_inst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
+            set end_slack [get_property [get_pins $endpoint] slack_max]
+            set worst [net_worst max slow]
+            if {$end_slack < $margin && ![$end_inst isDoNotTouch] && [vt_step $end_inst 1]} {
+                set gain [expr {[get_property [get_pins $endpoint] slack_max] - $end_slack}]
+                set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "direction == input"] {
+                    set value [get_property $pin slack_min]
+                    expr {$value eq "" ? 1e9 : $value}
+                }]]
+                if {$gain > 0.5 && [net_worst max slow] >= min($worst, $margin) - 0.01 && $hold > $hold_guard} {
+                    incr grown
+                    lappend net_changes [format "setup  %-40s %s, %s +%.1f ps" [$end_inst getName] \
+                        [[$end_inst getMaster] getName] $endpoint $gain]
+                    puts "net_eco: [lindex $net_changes end]"
+                } else {
+                    vt_step $end_inst -1
+                }
+            }
+            foreach cell $cells {
+                lassign $cell name pin_name
+                set inst [vt_find_inst $name]
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+                    continue
+                }
+                set end_slack [get_property [get_pins $endpoint] slack_max]
+                if {$end_slack >= $margin} {
+                    break
+                }
+                set worst [net_worst max slow]
+                set old [$inst getMaster]
+                set best {}
+                set best_gain 0.5
+                foreach master [net_larger_masters $inst] {
+                    set x [net_resize_spot $inst $master]
+                    if {$x eq ""} {
+                        continue
+                    }
+                    # A trial changes the master only; the parasitics
+                    # stay those of the extracted wires.
+                    $inst swapMaster $master
+                    set gain [expr {[get_property [get_pins $endpoint] slack_max] - $end_slack}]
+                    set hold [get_property [get_pins $pin_name] slack_min]
+                    set ok [expr {$gain > $best_gain && [net_worst max slow] >= min($worst, $margin) - 0.01
+                        && ($hold eq "" || $hold > $hold_guard)}]
+                    if {$ok} {
+                        set best [list $master $x]
+                        set best_gain $gain
+                    }
+                    $inst swapMaster $old
+                }
+                if {$best ne {}} {
+                    net_resize $inst {*}$best
+                    net_mark_nets $inst
+                    incr grown
+                    lappend net_changes [format "setup  %-40s %s to %s, %s +%.1f ps" $name \
+                        [$old getName] [[lindex $best 0] getName] $endpoint $best_gain]
+                    puts "net_eco: [lindex $net_changes end]"
+                }
+            }
+        }
+        puts "net_eco: setup round $round, $grown cells larger, worst setup [net_worst max slow]"
+        if {!$grown} {
+            break
+        }
+    }
+}
+
+# =============================================================
+# Hold after routing
+# =============================================================
+# The threshold ECO's hold step (cells of paths short of hold go slower
+# where setup keeps setup_guard), with slew kept: a cell whose slower
+# flavour puts a pin over the slew limit goes back and is held while the
+# step runs again.
+proc net_hold_step {margin setup_guard} {
+    set held {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set before [vt_snapshot]
+        vt_hold_step $margin $setup_guard 4
+        set back 0
+        foreach pin [vt_slew_violators] {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set inst [vt_find_inst [get_full_name [get_cells -of_objects $driver]]]
+                    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                        continue
+                    }
+                    set old [lindex [dict get $before [$inst getName]] 0]
+                    while {[[$inst getMaster] getName] ne $old && [vt_step $inst 1]} {
+                    }
+                    $inst setDoNotTouch 1
+                    lappend held $inst
+                    incr back
+                }
+            }
+        }
+        puts "net_eco: hold round $round, $back drivers back to their flavour for slew"
+        if {!$back} {
+            break
+        }
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
