@@ -224,6 +224,7 @@ The following limits remain.
   floor and reciprocals".
 * The clock insertion of DR-18 is met only after the threshold ECO: the
   routed tree alone reaches 384.7 ps (runs/sixth_pass.rst).
-* Slew checks fail on 7 pins at the slow corner after the threshold ECO
-  (scan inputs and u_mem_bas3 nets); the tie-cell nets of the first pass are
-  split since (runs/sixth_pass.rst).
+* Slew failed on 7 pins at the slow corner after the threshold ECO (scan
+  inputs and u_mem_bas3 nets); the net ECO buffers them and the sign-off
+  run finds none over the limit (runs/seventh_pass.rst). Setup at SS is met
+  by 1.3 ps and hold at FF by 1.0 ps on that run.

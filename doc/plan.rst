@@ -964,6 +964,18 @@ of hold-critical paths slower, and the drivers of nets over the slew limit
 go faster. So the tree keeps its structure and LVT cells but for the stepped
 ones, which are SLVT or RVT (runs/sixth_pass.rst).
 
+A net ECO (flow/scripts/net_eco.tcl) follows it, for the few misses that a
+flavour cannot close. Each net with a pin over the slew limit gets a buffer
+of the slowest flavour in front of its loads farther than 20 um from the
+driver, halfway to them; the cells of paths short of setup by less than 3
+ps take a larger size of their family and flavour, and the capturing
+register its faster flavour, where the path gains and hold keeps 5 ps. New
+and grown cells take fill sites in their own row, so no other cell moves,
+and only the nets of the changed cells lose their wires and are routed
+again. The new wires are then extracted and the cells of paths short of
+hold go slower, with any driver that a slower flavour would put over the
+slew limit held at its flavour (runs/seventh_pass.rst).
+
 
 =====================
 Power and IR drop

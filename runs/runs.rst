@@ -31,4 +31,6 @@ pass6      2076d38  global route      -25.7      -7.19        +5.3 fast    0    
 pass6      2076d38  sign-off          -61.8      -5.41        -15.0 FF     0         0      15,426        sixth_pass.rst
 pass6      2076d38  threshold ECO     -3.89      n/a          +1.1 fast    n/a       n/a    n/a           sixth_pass.rst
 pass6      2076d38  sign-off (Vt)     -3.9       -0.004       +1.1 FF      0         0      15,426        sixth_pass.rst
+pass7      2076d38  net ECO           +1.27      n/a          +0.98 fast   n/a       n/a    n/a           seventh_pass.rst
+pass7      2076d38  sign-off (net)    +1.3       0.0          +1.0 FF      0         0      15,427        seventh_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
