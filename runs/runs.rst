@@ -33,4 +33,5 @@ pass6      2076d38  threshold ECO     -3.89      n/a          +1.1 fast    n/a  
 pass6      2076d38  sign-off (Vt)     -3.9       -0.004       +1.1 FF      0         0      15,426        sixth_pass.rst
 pass7      2076d38  net ECO           +1.27      n/a          +0.98 fast   n/a       n/a    n/a           seventh_pass.rst
 pass7      2076d38  sign-off (net)    +1.3       0.0          +1.0 FF      0         0      15,427        seventh_pass.rst
+pass7c     2076d38  sign-off (clean)  -2.64      -0.003       +1.3 FF      0         0      15,427        seventh_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================

@@ -136,3 +136,65 @@ DRC and IR drop, from the sign-off run's summary::
           note: 72101 markers lie in 23 rules that stock blocks break too, and are not judged
     PASS  ir    2 of 2 items passed
           note: static, with ideal supplies: VDD at the 204 points of power.sources; VSS at the 135 points of power.sources
+
+=============================================
+make signoff from a clean clone of the net ECO
+=============================================
+
+``make signoff FLOW_THREADS=10`` ran as one invocation in a fresh clone of
+commit 5543df8 (the flow with the net ECO) with an empty build folder,
+from 02:37 by the machine's clock, while the sign-off run above shared the
+machine for its first 40 minutes. The route stage's detailed routing took
+35 min 28 s (peak 40.7 GB, 0 violations); its router gave other wires than
+the sixth pass's runs again: setup -59.3 ps at SS before the threshold ECO,
+where the two clean runs of the sixth pass read -61.8 ps and -57.9 ps.
+
+=====================  ========================================================
+stage                  result (clean clone)
+=====================  ========================================================
+threshold ECO          setup -5.61 ps, hold +1.46 ps at FF, clk_core registers
+                       277.0 ps to 345.0 ps, 7 pins over the slew limit
+net ECO, before        the same 7 slew pins, on the same five nets as above
+net ECO, setup         INVx8 to INVx11 and rebuffer8885 BUFx6f to BUFx12f in
+                       u_window, XOR2x2 to XOR2x1 and AO221x1 to AO221x2 in
+                       the lane, sum_1[17] to SLVT; +1.06 ps on the old wires'
+                       parasitics
+net ECO, routing       23 nets routed again in 20 min 0 s, 0 violations;
+                       118,810 other nets kept their wires, 43 changed
+net ECO, routed        setup -2.64 ps at SS, hold +1.28 ps at FF after the
+                       hold step, 0 slew pins
+=====================  ========================================================
+
+The sign-off run ended in SIGNOFF FAIL on slack alone: setup/func/SS
+-2.64 ps, from u_sequencer/inversion_select[4] to
+g_lane[0].u_lane/sum_1[15], 2 of 20,735 endpoints, 3.1 ps in all; with
+signoff/pending empty, that is a failure. make stopped there, so the own
+checks did not run in that invocation.
+The run's summary line: "SIGNOFF FAIL dpd_adapter (not signed off): 27
+passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults" (lock has nothing to compare in a clone outside the
+project's tree). record passed against commit 5543df8's runs/signoff.csv
+(the sixth pass's figures); drc, lvs, routing, ir, electrical, clocks,
+gatesim, mutants and rtl passed. make ended at 05:08, 2 h 31 min after it
+started, with exit status 2.
+
+On the routed wires the grown INVx11 (u_window/_06341_) drives its net in
+49.4 ps, where the INVx8 took 44.2 ps on the sixth pass's wires; a probe on
+the sixth pass's database showed that the sizing trial keeps the extracted
+parasitics (the INVx11 gained 1.45 ps there), so the loss comes from the
+changed nets' new wires, which the stage judges only after routing. The
+stage has no step that sizes again on the routed wires.
+
+Weak points found here, not failures of a check:
+
+- The net ECO's setup step judges a size on the old wires' parasitics; the
+  changed nets' new wires can take the gain back (clean clone above). A
+  second sizing round on the routed, extracted wires, with a second routing
+  of the changed nets, is the next step.
+- The step takes the masters of a family by outline width, not by drive:
+  the kit's XOR2x1 is wider than its XOR2x2, so the clean clone's step
+  "grew" an XOR2x2 to an XOR2x1. Each change is kept only on a measured
+  gain, but the stage's comments say "larger".
+- The detailed router's wires differ from run to run at the same thread
+  count (three clean runs: -61.8, -57.9 and -59.3 ps before the threshold
+  ECO), so a figure of one run does not carry to the next.

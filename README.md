@@ -20,8 +20,8 @@ it meets the clock insertion cap of 350 ps and hold. A net ECO
 (flow/scripts/net_eco.tcl) then buffers the few nets over the slew limit
 and sizes the cells of the last setup paths, in fill sites of their own
 rows, and routes only the nets it changed. signoff/pending is empty.
-`make signoff` from a clean checkout of the flow with the net ECO is
-recorded under Status.
+`make signoff` from a fresh clone of the same flow did not pass: its
+router laid other wires, and setup missed by 2.6 ps (Status).
 
 ## Targets and results
 
@@ -79,6 +79,17 @@ clone: of commit a4a19f2 (no ECO; SIGNOFF OPEN, stopped at check_clock) and
 of commit 027a638 (threshold ECO; setup -6.1 ps, 7 slew pins, stopped at
 the stale record), both in runs/sixth_pass.rst.
 
+Open: `make signoff` as one invocation from a fresh clone of commit 5543df8,
+the flow with the net ECO, ran every stage and the sign-off run in 2 h 31
+min and ended in SIGNOFF FAIL on slack alone: setup at SS -2.64 ps at 2
+endpoints (u_sequencer/inversion_select[4] into g_lane[0].u_lane/sum_1[15]
+and sum_1[17]), every other check passed, and make stopped before the own
+checks (runs/seventh_pass.rst). Its router laid other wires than the
+sixth pass's runs, and the net ECO's sizing, judged on the old wires'
+parasitics, lost its gain on the new ones. signoff/pending has no row for
+it, since the signed GDS above has no miss; a second sizing round on the
+routed wires is the next step.
+
 A routing ECO that routes every signal net again also exists (`make eco`:
 flow/scripts/eco.tcl, then flow/scripts/eco_route.tcl), but on the fifth
 pass its GDS read setup -75.3 ps and hold -28.5 ps against -60.3 ps and
@@ -88,12 +99,12 @@ A tree of super-low-threshold cells with stronger clock gates reached
 (runs/sixth_pass.rst); the committed tree meets the cap after the threshold
 ECO.
 
-Weak points, not failures: the setup margin at SS is 1.3 ps and the hold
-margin at FF 1.0 ps, and the net ECO judges its sizing on the old wires'
-parasitics, so a router that lays other wires (as the clean run of 027a638
-did) may leave a few picoseconds open again; the stage is data-driven and
-repairs whatever the extracted wires show, but its reach is one sizing step
-a cell and one buffer a net.
+Weak points, not failures of the signed run: the setup margin at SS is 1.3
+ps and the hold margin at FF 1.0 ps; the net ECO judges its sizing on the
+old wires' parasitics, which the clean clone's new wires took back; it
+takes a family's masters by outline width, not drive (the kit's XOR2x1 is
+wider than its XOR2x2); and the detailed router's wires differ from run to
+run at a fixed thread count (runs/seventh_pass.rst).
 
 The design is larger than planned (about 100,000 cells against about
 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
