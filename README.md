@@ -90,6 +90,10 @@ parasitics, lost its gain on the new ones. signoff/pending has no row for
 it, since the signed GDS above has no miss; a second sizing round on the
 routed wires is the next step.
 
+`make ci` (.ci/run) passed from a fresh clone of commit 7d752a1 with an
+empty HOME in 10.6 minutes on this machine; later commits change only
+records and docs.
+
 A routing ECO that routes every signal net again also exists (`make eco`:
 flow/scripts/eco.tcl, then flow/scripts/eco_route.tcl), but on the fifth
 pass its GDS read setup -75.3 ps and hold -28.5 ps against -60.3 ps and
