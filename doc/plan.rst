@@ -967,14 +967,21 @@ ones, which are SLVT or RVT (runs/sixth_pass.rst).
 A net ECO (flow/scripts/net_eco.tcl) follows it, for the few misses that a
 flavour cannot close. Each net with a pin over the slew limit gets a buffer
 of the slowest flavour in front of its loads farther than 20 um from the
-driver, halfway to them; the cells of paths short of setup by less than 3
-ps take a larger size of their family and flavour, and the capturing
-register its faster flavour, where the path gains and hold keeps 5 ps. New
-and grown cells take fill sites in their own row, so no other cell moves,
-and only the nets of the changed cells lose their wires and are routed
-again. The new wires are then extracted and the cells of paths short of
-hold go slower, with any driver that a slower flavour would put over the
-slew limit held at its flavour (runs/seventh_pass.rst).
+driver, halfway to them. For each path short of setup by less than 3 ps, the
+capturing register then gets its clock through a buffer of its own (useful
+skew): of six buffer cells, the one that leaves the most slack on both sides
+of the register, its own path and the paths that it launches, where its
+inputs keep 5 ps of hold, its clock arrives by 345 ps, and it is not a port
+register. The cells of paths still short take another size of their family
+and flavour, and the capturing register its faster flavour, where the path
+gains and hold keeps 5 ps. New and resized cells take fill sites in their
+own row, so no other cell moves, and only the nets of the changed cells lose
+their wires and are routed again. The new wires are then extracted; since
+each change is judged on the wires before it, a further pass repairs on the
+new parasitics while setup is below 1 ps, up to three passes. Last, the
+cells of paths short of hold go slower, with any driver that a slower
+flavour would put over the slew limit held at its flavour
+(runs/seventh_pass.rst, runs/eighth_pass.rst).
 
 
 =====================

@@ -89,20 +89,27 @@ vt_eco: $(BUILD)/13_vt_eco.odb
 # =============================================================
 # A scripted change of a few nets on the threshold ECO's database
 # (flow/scripts/net_eco.tcl): a buffer in front of the far loads of each
-# net over the slew limit, and a larger size for cells of paths short of
-# setup by less than the margin where hold keeps 5 ps. New and grown
-# cells take fill sites in their own row; only their nets are routed
-# again, every other wire stays. The buffer is of the slowest flavour, and
-# after routing the new wires are extracted and cells of paths short of
-# hold go slower, as in the threshold ECO.
-export FLOW_NET_REPAIRS      ?= slew setup
+# net over the slew limit; for paths short of setup by less than the
+# margin, a buffer of its own on the capturing register's clock pin
+# (useful skew, of the size among FLOW_NET_SKEW_CELLS that leaves most
+# slack on both sides of the register) and another size for the path's
+# cells, where hold keeps 5 ps. New and resized cells take fill sites in
+# their own row; only their nets are routed again, every other wire
+# stays. The slew buffer is of the slowest flavour. After routing the
+# new wires are extracted; while setup is below FLOW_NET_SETUP_TARGET a
+# further pass repairs on them, up to FLOW_NET_PASSES; then cells of
+# paths short of hold go slower, as in the threshold ECO.
+export FLOW_NET_REPAIRS      ?= slew skew setup
 export FLOW_NET_BUFFER       ?= BUFx4f_ASAP7_75t_R
 export FLOW_NET_NEAR         ?= 20
+export FLOW_NET_SKEW_CELLS   ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export FLOW_NET_SETUP_MARGIN ?= 3
+export FLOW_NET_SETUP_TARGET ?= 1
+export FLOW_NET_PASSES       ?= 3
 export FLOW_NET_HOLD_GUARD   ?= 5
 export FLOW_NET_SPEF          = $(BUILD)/14_net_eco_input.spef
 
-$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_HOLD_GUARD) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
+$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
 net_eco: $(BUILD)/14_net_eco.odb
 
 # =============================================================

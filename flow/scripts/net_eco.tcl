@@ -1,16 +1,24 @@
 # ---------------------------------------------------------------
-# net_eco.tcl  sizing and buffering of a few nets on the routed database
+# net_eco.tcl  sizing, buffering and skew of a few nets on the routed database
 # ---------------------------------------------------------------
 # Reads the threshold ECO's database, whose wires are the route stage's.
-# FLOW_NET_REPAIRS names the steps in their order:
+# FLOW_NET_REPAIRS names the steps of a pass in their order:
 #   slew   each net with a pin over its slew limit gets a buffer in
 #          front of its loads farther than FLOW_NET_NEAR um
-#   setup  cells of paths short of setup by less than the margin take a
-#          larger size of their family and flavour where hold allows
+#   skew   the capturing register of each path short of setup by less
+#          than the margin gets its clock through a buffer of its own
+#          (FLOW_NET_SKEW_CELLS), where its inputs keep hold and the
+#          paths that it launches keep setup
+#   setup  cells of paths short of setup by less than the margin take
+#          another size of their family and flavour where hold allows
 # A new or grown cell takes fill sites in its own row (net_steps.tcl),
 # no other cell moves, and only the nets of the changed cells lose their
 # wires. The global route is redone for those nets alone, and detailed
-# routing keeps every other wire and routes them.
+# routing keeps every other wire and routes them. The new wires are
+# extracted, and a further pass (up to FLOW_NET_PASSES) repairs on them
+# while the worst setup slack is below FLOW_NET_SETUP_TARGET: the steps
+# judge each change on the parasitics of the wires before it, and a
+# changed net's new wire can be slower than its old one.
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/routing.tcl
@@ -63,64 +71,86 @@ foreach net [$block getNets] {
     }
 }
 
-set net_changes {}
-set net_touched [dict create]
+set port_pins [vt_port_registers {cmd_* coef_*}]
+set all_touched [dict create]
 set net_removed_fill 0
-net_build_rows
-global_route -start_incremental
-foreach repair $::env(FLOW_NET_REPAIRS) {
-    switch $repair {
-        slew  { net_slew_step $::env(FLOW_NET_BUFFER) $::env(FLOW_NET_NEAR) }
-        setup { net_setup_step $::env(FLOW_NET_SETUP_MARGIN) $::env(FLOW_NET_HOLD_GUARD) 4 }
-        default { error "net_eco: unknown repair $repair" }
+file delete $reports/net_eco_changes.rpt
+set spef $::env(FLOW_NET_SPEF)
+for {set pass 1} {$pass <= $::env(FLOW_NET_PASSES)} {incr pass} {
+    set suffix [expr {$pass == 1 ? "" : $pass}]
+    set net_changes {}
+    set net_touched [dict create]
+    net_build_rows
+    global_route -start_incremental
+    foreach repair $::env(FLOW_NET_REPAIRS) {
+        switch $repair {
+            slew  { net_slew_step $::env(FLOW_NET_BUFFER) $::env(FLOW_NET_NEAR) }
+            skew  { net_skew_step $::env(FLOW_NET_SKEW_CELLS) $::env(FLOW_NET_SETUP_MARGIN) \
+                        $::env(FLOW_NET_HOLD_GUARD) $::env(FLOW_VT_CLOCK_CAP) $port_pins }
+            setup { net_setup_step $::env(FLOW_NET_SETUP_MARGIN) $::env(FLOW_NET_HOLD_GUARD) 4 }
+            default { error "net_eco: unknown repair $repair" }
+        }
+        summary $repair$suffix
     }
-    summary $repair
-}
 
-# The estimate above keeps the old wires' parasitics for the changed
-# nets; the final stage extracts the new ones.
-set handle [open $reports/net_eco_changes.rpt w]
-puts $handle "[llength $net_changes] changes, [dict size $net_touched] nets to route again, $net_removed_fill fill cells taken"
-foreach change $net_changes {
-    puts $handle $change
-}
-close $handle
-
-# Fill the sites left over, then the changed nets' global route.
-place_fill
-global_route -end_incremental -congestion_report_file $reports/congestion_net_eco.rpt
-
-foreach name [dict keys $net_touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # The estimate above keeps the old wires' parasitics for the changed
+    # nets; the extraction below reads the new ones.
+    set handle [open $reports/net_eco_changes.rpt a]
+    puts $handle "pass $pass: [llength $net_changes] changes, [dict size $net_touched] nets to route again, $net_removed_fill fill cells taken so far"
+    foreach change $net_changes {
+        puts $handle $change
     }
-}
-
-route_in_detail $reports/net_eco_drc.rpt net_eco
-if {[file exists $reports/net_eco_drc.rpt]} {
-    set handle [open $reports/net_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
-    if {$violations} {
-        error "net_eco: $violations routing violations left, in $reports/net_eco_drc.rpt"
-    }
-}
-check_antennas -report_file $reports/net_eco_antennas.rpt
 
-# The new wires are extracted in a session of their own, then cells of
-# paths short of hold go slower (flavour swaps, which keep every wire):
-# a buffer that shortens a slow wire also shortens its hold path.
-write_db $::env(FLOW_OUTPUT).routed.odb
-set ::env(FLOW_INPUT) $::env(FLOW_OUTPUT).routed.odb
-set ::env(FLOW_VT_SPEF) $::env(FLOW_NET_SPEF).routed
-exec openroad -no_splash -threads $::env(FLOW_THREADS) -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-file delete $::env(FLOW_OUTPUT).routed.odb
-rename_cells_apart $block
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_NET_SPEF).routed
+    # Fill the sites left over, then the changed nets' global route.
+    place_fill
+    global_route -end_incremental -congestion_report_file $reports/congestion_net_eco.rpt
+    if {![dict size $net_touched]} {
+        puts "net_eco: pass $pass changed no net"
+        break
+    }
+
+    foreach name [dict keys $net_touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set all_touched $name 1
+    }
+
+    route_in_detail $reports/net_eco_drc.rpt net_eco
+    if {[file exists $reports/net_eco_drc.rpt]} {
+        set handle [open $reports/net_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+        if {$violations} {
+            error "net_eco: $violations routing violations left, in $reports/net_eco_drc.rpt"
+        }
+    }
+    check_antennas -report_file $reports/net_eco_antennas.rpt
+
+    # The new wires are extracted in a session of their own.
+    write_db $::env(FLOW_OUTPUT).routed.odb
+    set ::env(FLOW_INPUT) $::env(FLOW_OUTPUT).routed.odb
+    set spef $::env(FLOW_NET_SPEF).routed$suffix
+    set ::env(FLOW_VT_SPEF) $spef
+    exec openroad -no_splash -threads $::env(FLOW_THREADS) -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+    file delete $::env(FLOW_OUTPUT).routed.odb
+    rename_cells_apart $block
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    summary routed$suffix
+    set setup [net_worst max slow]
+    if {$setup >= $::env(FLOW_NET_SETUP_TARGET)} {
+        break
+    }
+    puts "net_eco: pass $pass leaves setup $setup ps, below $::env(FLOW_NET_SETUP_TARGET) ps"
 }
-summary routed
+
+# Cells of paths short of hold go slower (flavour swaps, which keep
+# every wire): a buffer that shortens a slow wire also shortens its
+# hold path.
 set wire_entries [vt_wire_entries]
 set before [vt_snapshot]
 net_hold_step $::env(FLOW_NET_HOLD_GUARD) 25
@@ -137,7 +167,7 @@ set kept 0
 set rerouted 0
 dict for {name count} $wires_before {
     set net [$block findNet $name]
-    if {[dict exists $net_touched $name]} {
+    if {[dict exists $all_touched $name]} {
         continue
     }
     if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
@@ -146,7 +176,7 @@ dict for {name count} $wires_before {
         incr kept
     }
 }
-set line "net_eco: [dict size $net_touched] nets routed again, $kept other nets kept their wires, $rerouted other nets changed"
+set line "net_eco: [dict size $all_touched] nets routed again, $kept other nets kept their wires, $rerouted other nets changed"
 puts $line
 set handle [open $reports/net_eco_changes.rpt a]
 puts $handle $line

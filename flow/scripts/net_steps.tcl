@@ -257,36 +257,41 @@ proc net_slew_step {buffer_cell near} {
 }
 
 # =============================================================
-# Setup: larger cells on the failing paths
+# Setup: other sizes on the failing paths
 # =============================================================
-# The larger cells of an instance's family and flavour (same function
-# and pins, more drive), narrowest first.
-proc net_larger_masters {inst} {
+# The other sizes of an instance's family and flavour (same function and
+# pins, another drive), narrowest first. The kit's widths do not follow
+# the drive (XOR2x1 is wider than XOR2x2), so smaller and larger sizes
+# are both tried and the timer decides.
+proc net_other_masters {inst} {
     set name [[$inst getMaster] getName]
     if {![regexp {^([A-Z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $name - family - flavour]} {
         return {}
     }
-    set width [[$inst getMaster] getWidth]
-    set larger {}
+    set others {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
             set other [$master getName]
             if {[regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $other]
-                && $other ne $name && [$master getWidth] > $width && [net_allowed $other]} {
-                lappend larger [list [$master getWidth] $master]
+                && $other ne $name && [net_allowed $other]} {
+                lappend others [list [$master getWidth] $master]
             }
         }
     }
-    return [lmap entry [lsort -integer -index 0 $larger] {lindex $entry 1}]
+    return [lmap entry [lsort -integer -index 0 $others] {lindex $entry 1}]
 }
 
 # The left edge nearest inst's own at which master fits in inst's sites
-# and free fill, or "".
+# and free fill, or "". A narrower master keeps the left edge; the
+# sites that it frees are filled again by place_fill.
 proc net_resize_spot {inst master} {
     set box [$inst getBBox]
     set y [$box yMin]
     set x0 [$box xMin]
     set grow [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
+    if {$grow <= 0} {
+        return $x0
+    }
     set site [lindex [dict get $::net_row_info $y] 0 2]
     for {set shift 0} {$shift <= $grow} {incr shift $site} {
         set x [expr {$x0 - $shift}]
@@ -297,7 +302,6 @@ proc net_resize_spot {inst master} {
     return ""
 }
 
-# Puts inst on master at its spot, which net_resize_spot found.
 proc net_resize {inst master x} {
     set y [[$inst getBBox] yMin]
     $inst swapMaster $master
@@ -311,7 +315,7 @@ proc net_worst {delay scene} {
 }
 
 # The capturing register of each setup path below margin takes its
-# faster flavour, and the path's cells grow, one at a time,
+# faster flavour, and the path's cells take another size, one at a time,
 # where the path's slack gains, the worst setup slack does not lose and
 # hold at the cell stays above hold_guard. Rounds stop when a round
 # changes nothing.
@@ -366,7 +370,7 @@ proc net_setup_step {margin hold_guard rounds} {
                 set old [$inst getMaster]
                 set best {}
                 set best_gain 0.5
-                foreach master [net_larger_masters $inst] {
+                foreach master [net_other_masters $inst] {
                     set x [net_resize_spot $inst $master]
                     if {$x eq ""} {
                         continue
@@ -394,10 +398,187 @@ proc net_setup_step {margin hold_guard rounds} {
                 }
             }
         }
-        puts "net_eco: setup round $round, $grown cells larger, worst setup [net_worst max slow]"
+        puts "net_eco: setup round $round, $grown cells changed, worst setup [net_worst max slow]"
         if {!$grown} {
             break
         }
+    }
+}
+
+# =============================================================
+# Useful skew: a later clock for a capturing register
+# =============================================================
+# The register's clock pin, as a database terminal, or NULL.
+proc net_clock_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The worst hold slack over a register's inputs other than its clock
+# (data, scan in, scan enable) at every corner, and the worst setup slack of the paths that it launches.
+proc net_register_slacks {cell clock_name} {
+    set hold 1e9
+    set setup 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {[get_property $pin lib_pin_name] eq $clock_name} {
+            continue
+        }
+        if {$direction eq "input"} {
+            set value [get_property $pin slack_min]
+            if {$value ne "" && $value < $hold} {
+                set hold $value
+            }
+        } elseif {$direction eq "output"} {
+            set value [get_property $pin slack_max]
+            if {$value ne "" && $value < $setup} {
+                set setup $value
+            }
+        }
+    }
+    return [list $hold $setup]
+}
+
+# Takes a skew buffer out again: the register's clock pin goes back on
+# the leaf net, and the buffer and its net are removed.
+proc net_skew_undo {clock_iterm leaf buffer} {
+    set own_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    if {$own_net ne "NULL" && $own_net ne $leaf && [llength [$own_net getITerms]] == 0} {
+        odb::dbNet_destroy $own_net
+    }
+}
+
+# The capturing register of each setup path still below margin gets its
+# clock through a buffer of its own, of the size among cells that leaves
+# the most slack on both sides of the register: its own path later by
+# the buffer's delay, and the paths that it launches shorter by the
+# same. A buffer is kept only where every input of the register keeps
+# hold_guard of hold at every corner, the register's clock arrives no
+# later than cap, the worst setup slack does not lose and the path
+# gains; it takes fill sites near the register. Port registers are
+# left alone (their skew has its own limit).
+proc net_skew_step {cells margin hold_guard cap port_pins} {
+    global net_changes
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
+    set masters [lmap name $cells {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "net_eco: no cell $name"
+        }
+        set master
+    }]
+    set count 0
+    foreach endpoint $endpoints {
+        set end_pin [get_pins -quiet $endpoint]
+        if {![llength $end_pin]} {
+            continue
+        }
+        set cell [get_cells -of_objects $end_pin]
+        set name [get_full_name $cell]
+        set inst [vt_find_inst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+                || [dict exists $port_pins $name]} {
+            continue
+        }
+        set clock_iterm [net_clock_iterm $inst]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+            continue
+        }
+        set end_slack [get_property $end_pin slack_max]
+        if {$end_slack >= $margin} {
+            continue
+        }
+        set worst [net_worst max slow]
+        lassign [net_register_slacks $cell [[$clock_iterm getMTerm] getName]] hold_before launch_before
+        if {$hold_before <= $hold_guard || $launch_before <= $end_slack} {
+            continue
+        }
+        set leaf [$clock_iterm getNet]
+        set clock_pin {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq [[$clock_iterm getMTerm] getName]} {
+                set clock_pin $pin
+            }
+        }
+        if {[llength $clock_pin] != 1} {
+            puts "net_eco: skew register $name has no clock pin in the timer, left"
+            continue
+        }
+        lassign [$clock_iterm getAvgXY] - cx cy
+        set buffer_name net_eco_skew_[incr count]
+        # The tree's nets are dont_touch, which insert_buffer refuses
+        # (RSZ-3017): lifted for the insertion, and set on both nets.
+        set touch [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        insert_buffer -buffer_cell [lindex $cells 0] -load_pins $clock_pin \
+            -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        $leaf setDoNotTouch $touch
+        set own_net [$clock_iterm getNet]
+        $own_net setSigType CLOCK
+        $own_net setDoNotTouch $touch
+        set buffer NULL
+        foreach iterm [$own_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "NULL" || $own_net eq $leaf} {
+            error "net_eco: no skew buffer drives the clock pin of $name"
+        }
+        set best {}
+        set best_score [expr {min($end_slack, $launch_before) + 0.5}]
+        foreach master $masters {
+            $buffer swapMaster $master
+            set slack [get_property $end_pin slack_max]
+            lassign [net_register_slacks $cell [[$clock_iterm getMTerm] getName]] hold launch
+            set arrival [get_property $clock_pin arrival_max_rise]
+            set score [expr {min($slack, $launch)}]
+            if {$hold > $hold_guard && $arrival <= $cap && $score > $best_score
+                    && [net_worst max slow] >= min($worst, $margin) - 0.01} {
+                set best [list $master $slack $launch $hold $arrival]
+                set best_score $score
+            }
+        }
+        set spot {}
+        if {$best ne {}} {
+            set master [lindex $best 0]
+            $buffer swapMaster $master
+            set spot [net_find_spot $cx $cy [$master getWidth] 4]
+        }
+        if {$spot eq {}} {
+            net_skew_undo $clock_iterm $leaf $buffer
+            puts [format "net_eco: skew %s left (end %.1f ps, launch %.1f ps, hold %.1f ps%s)" $name \
+                $end_slack $launch_before $hold_before [expr {$best eq {} ? "" : ", no free sites"}]]
+            continue
+        }
+        lassign $spot x y orient
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        net_take_span $y $x [expr {$x + [$master getWidth]}] $buffer
+        net_mark_nets $buffer
+        lassign $best - slack launch hold arrival
+        lappend net_changes [format "skew   %-40s %s at (%.3f, %.3f) clocks %s: %.1f to %.1f ps, launch %.1f to %.1f ps, hold %.1f ps, clock %.1f ps" \
+            [$buffer getName] [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            $name $end_slack $slack $launch_before $launch $hold $arrival]
+        puts "net_eco: [lindex $net_changes end]"
     }
 }
 
