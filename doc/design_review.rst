@@ -226,5 +226,7 @@ The following limits remain.
   routed tree alone reaches 384.7 ps (runs/sixth_pass.rst).
 * Slew failed on 7 pins at the slow corner after the threshold ECO (scan
   inputs and u_mem_bas3 nets); the net ECO buffers them and the sign-off
-  run finds none over the limit (runs/seventh_pass.rst). Setup at SS is met
-  by 1.3 ps and hold at FF by 1.0 ps on that run.
+  run finds none over the limit (runs/seventh_pass.rst). On the clean
+  ``make signoff`` of the eighth pass, setup at SS is met by 5.0 ps (the
+  net ECO's useful skew at four capturing registers) and hold at FF by
+  0.02 ps, on a scan-input port path (runs/eighth_pass.rst).

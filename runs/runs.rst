@@ -34,4 +34,8 @@ pass6      2076d38  sign-off (Vt)     -3.9       -0.004       +1.1 FF      0    
 pass7      2076d38  net ECO           +1.27      n/a          +0.98 fast   n/a       n/a    n/a           seventh_pass.rst
 pass7      2076d38  sign-off (net)    +1.3       0.0          +1.0 FF      0         0      15,427        seventh_pass.rst
 pass7c     2076d38  sign-off (clean)  -2.64      -0.003       +1.3 FF      0         0      15,427        seventh_pass.rst
+pass8d     2076d38  net ECO (2 pass)  +5.01      n/a          +1.25 fast   n/a       n/a    n/a           eighth_pass.rst
+pass8d     2076d38  sign-off timing   +5.0       n/a          +0.04 FF     0         n/a    n/a           eighth_pass.rst
+pass8c     2076d38  net ECO (2 pass)  +5.01      n/a          +1.22 fast   n/a       n/a    n/a           eighth_pass.rst
+pass8c     2076d38  sign-off (clean)  +5.0       0.0          +0.02 FF     0         0      15,427        eighth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
