@@ -88,9 +88,8 @@ run to run and the net ECO judged its sizing on the old wires; the net
 ECO now adds useful skew at the capturing register and repairs again on
 the extracted new wires.
 
-`make ci` (.ci/run) passed from a fresh clone of commit 7d752a1 with an
-empty HOME in 10.6 minutes on this machine; see runs/eighth_pass.rst for
-the run on the current flow.
+`make ci` (.ci/run) passed from a fresh clone of commit 06fce2c with an
+empty HOME in 8.7 minutes on this machine.
 
 A routing ECO that routes every signal net again also exists (`make eco`:
 flow/scripts/eco.tcl, then flow/scripts/eco_route.tcl), but on the fifth
