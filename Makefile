@@ -26,7 +26,7 @@ ORFS_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 DONT_USE_CELLS="$(DONT_USE_LIST)"
 
 export FLOW_TECH_LEF FLOW_CELL_LEFS FLOW_LIBS_SLOW FLOW_LIBS_FAST FLOW_THREADS
-export FLOW_UTILIZATION FLOW_ASPECT FLOW_MACRO_CHANNEL FLOW_MACRO_HALO
+export FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_WIDTH FLOW_CORE_HEIGHT FLOW_MACRO_CHANNEL FLOW_MACRO_HALO
 export FLOW_MIN_LAYER FLOW_MAX_LAYER FLOW_SCAN_CHAINS FLOW_SAMPLE_CHAINS FLOW_SCAN_LENGTH
 export FLOW_PLACE_DENSITY FLOW_PLACE_TIMING FLOW_DONT_USE
 export FLOW_SDC     = $(CURDIR)/constraints/func.sdc
@@ -89,7 +89,7 @@ $(HASHES)/$(1).sha: $(2) flow/scripts/$(3).tcl flow/scripts/views.tcl constraint
 	$$(call content_hash,$(4))
 endef
 
-$(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan,$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_MACRO_CHANNEL) $(FLOW_MACRO_HALO)))
+$(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan,$(FLOW_CORE_WIDTH) $(FLOW_CORE_HEIGHT) $(FLOW_MACRO_CHANNEL) $(FLOW_MACRO_HALO)))
 $(eval $(call stage,3_taps,$(BUILD)/2_floorplan.odb,taps,$(FLOW_MACRO_HALO)))
 $(eval $(call stage,4_scan,$(BUILD)/3_taps.odb,scan_swap,))
 $(eval $(call stage,5_pdn,$(BUILD)/4_scan.odb,pdn,$(FLOW_MACRO_HALO)))
@@ -155,7 +155,7 @@ ci-floorplan: $(BUILD)/7_scan_stitch.odb
 # sign-off run, then the own checks; make stops at the first failure.
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(BUILD)) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-cases check-vt check-four-state check-scan check-clock
+	$(MAKE) --no-print-directory check-cases check-vt check-four-state check-scan check-clock check-coef-hold
 
 clean:
 	rm -rf $(BUILD) $(ORFS_WORK)

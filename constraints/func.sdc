@@ -58,7 +58,13 @@ set_output_delay {*}$core_clock -min 0   [get_ports cmd_ready]
 
 # coefficient interface, clk_core
 set_output_delay {*}$core_clock -max 405 [get_ports {coef_valid coef_data[*]}]
-set_output_delay {*}$core_clock -min 0   [get_ports {coef_valid coef_data[*]}]
+# The actuators clock their shadow registers at their own insertion
+# (350 ps at SS, about 230 ps at FF), later than the clock's mean
+# register arrival here (about 256 ps at SS, 174 ps at FF). The -75 ps
+# minimum delay makes the output path pay that gap at FF, where it binds.
+# scripts/check_coef_hold judges both corners against the actuators'
+# latency and hold time.
+set_output_delay {*}$core_clock -min -75 [get_ports {coef_valid coef_data[*]}]
 set_input_delay  {*}$core_clock -max 405 [get_ports coef_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports coef_ready]
 

@@ -169,12 +169,15 @@ The findings are listed below.
      - Clock insertion had only an upper limit, so a short tree could make the
        coefficient writes fail hold at the actuators' flops.
      - high
-     - At most 350 ps latest arrival, port registers from 300 ps, and hold of
-       the coef outputs checked against a clock that carries the actuators'
-       350 ps latency. A scripted clk_core tree replaces the stock builder.
+     - At most 350 ps latest arrival and port registers from 300 ps, with a
+       scripted clk_core tree in place of the stock builder. The coef outputs
+       take a minimum output delay of -75 ps against the clock's mean
+       register arrival, and their earliest arrivals must reach the
+       actuators' latency, flop hold and 8 ps uncertainty at SS and FF.
      - scripts/check_clock in the back end; passes on the sixth pass after
        the threshold ECO, 344.7 ps and port registers from 300.7 ps (runs/
-       sixth_pass.rst)
+       sixth_pass.rst). scripts/check_coef_hold on the final database at SS
+       and FF fails on the eighth pass, by 7.2 ps at SS and 26.0 ps at FF
    * - DR-19
      - An asynchronous reset assertion changed valid and ready between clock
        edges, at the neighbours' sampling edge.

@@ -548,10 +548,17 @@ clk_core is shared with the actuators, whose clock trees are balanced to an
 insertion of 350 ps at the slow corner. The block's own insertion is held to the
 window given in "dpd_adapter specification", section "Clock tree", just below
 that figure. coef_valid and coef_data leave flops and land in the actuators'
-shadow registers at the next edge, within the output budget. The hold of these
-outputs is checked against a clock that carries the actuators' latency, so a
-block insertion below the actuators' is paid from the minimum delay of the
-output path. coef_ready returns from the actuator side within the same budget.
+shadow registers at the next edge, within the output budget. coef_ready
+returns from the actuator side within the same budget.
+
+Two checks cover the hold of these outputs. constraints/func.sdc gives them a
+minimum output delay of -75 ps against the clock's mean register arrival, so
+the flow's hold repair pays for the actuators' later clock from the output
+paths. scripts/check_coef_hold measures the earliest arrival at every coef port
+on the final database with extracted parasitics, at SS and at FF, and requires
+it to reach the actuators' latency plus the hold time of their flop and the
+8 ps hold uncertainty ("dpd_adapter specification", section "Coefficient hold
+at the actuators").
 
 Front end
 =========

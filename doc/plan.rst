@@ -692,11 +692,34 @@ generator, the operand window and the input registers of each memory pair.
 Floorplan
 =========
 
-The floorplan is derived from the cell estimate of section "Units". The first
-synthesis sizes it again and sets the die, so the figures below follow the
-estimate and will change with it. The first synthesis counts about twice the
-estimated cells, so the core grows at the same 52% utilization and 3:2 outline,
-and the least core width given below no longer binds.
+The floorplan was first derived from the cell estimate of section "Units",
+and each synthesis sized it again until the RTL freeze. The outline is now
+fixed at the freeze and given to the floorplan stage as figures
+(FLOW_CORE_WIDTH and FLOW_CORE_HEIGHT in flow/config.mk). The die area is a
+goal of the locked limits, at most 51,460 um2.
+
+The outline follows from the frozen netlist as shown below. Its synthesis
+counts about twice the estimated cells, so the least core width given under
+"Sizes" no longer binds.
+
+==============================================  ===============================
+item                                            value
+==============================================  ===============================
+cells at synthesis (frozen netlist)             12,785.9 um2
+macros, 18 x 16.72 x 42.0 um                    12,640.3 um2
+core area at 52% utilization                    48,896.5 um2
+core height, 3:2, up to a whole row pair        180.55 um, so 180.90 um (670 rows)
+core width, 1.5 x 180.90 um                     271.35 um (5,025 sites)
+starting utilization                            51.8%
+die, with margins of 3.24 um and 2.16 um        277.83 x 185.22 um (51,459.7 um2)
+==============================================  ===============================
+
+The stage stops if the given core is not a whole number of row pairs and
+sites, or is narrower than the macro rows need. It measures the synthesized
+cell area and keeps it with the design, and scripts/check_floorplan fails the
+placed design if the starting utilization is more than one point from 52% or
+the core differs from the given figures. A netlist that grows past that point
+needs a new outline, which is a change of the locked limits.
 
 Sizes
 =====
@@ -848,7 +871,8 @@ coef_ready in                       clk_core      904.224      405       472.2
 scan, cap, cmd, coef in shift mode  both         10,000      3,000     6,940.0
 ==================================  ==========  =========  =======  ==========
 
-The minimum delay of every port is 0 ps.
+The minimum delay of every port is 0 ps, except for coef_valid and coef_data,
+whose -75 ps is derived under "Coefficient hold at the actuators".
 
 SRAM read path
 ==============
@@ -944,9 +968,9 @@ tree builder.
 
 The latest arrival at any clk_core register or SRAM clock pin at the slow
 corner is at most 350 ps, the specification's cap. Registers on the command and
-coefficient ports may not arrive before 300 ps, which keeps the coefficient
-writes clear of hold at the actuators ("dpd_adapter interface", section "Clock
-insertion and coefficient writes"). Delay buffers, where the tree arrives
+coefficient ports may not arrive before 300 ps, which narrows the gap to the
+actuators' 350 ps; the output paths pay the rest (see "Coefficient hold at
+the actuators"). Delay buffers, where the tree arrives
 early, go on the trunk between the entry and the root, never on branches.
 scripts/check_clock measures both figures. The flops and the clock tree are
 built of LVT cells, and SLVT cells may not exceed 28% of all cells.
@@ -974,14 +998,103 @@ of the register, its own path and the paths that it launches, where its
 inputs keep 5 ps of hold, its clock arrives by 345 ps, and it is not a port
 register. The cells of paths still short take another size of their family
 and flavour, and the capturing register its faster flavour, where the path
-gains and hold keeps 5 ps. New and resized cells take fill sites in their
-own row, so no other cell moves, and only the nets of the changed cells lose
-their wires and are routed again. The new wires are then extracted; since
-each change is judged on the wires before it, a further pass repairs on the
-new parasitics while setup is below 1 ps, up to three passes. Last, the
-cells of paths short of hold go slower, with any driver that a slower
-flavour would put over the slew limit held at its flavour
-(runs/seventh_pass.rst, runs/eighth_pass.rst).
+gains and hold keeps 5 ps. Each endpoint short of hold by less than 6 ps at
+SS or FF, port paths included, then gets a BUFx2 of the slowest flavour in
+front of its pin (for an output port, in front of the port's output buffer),
+where the endpoint keeps 13 ps of setup. The flavour swaps alone cannot help
+a path whose cells are already of the slowest flavour, as on the eighth
+pass's worst hold path (scan_in[5] to u_capture/fb_pack[1][29]/SI). New and
+resized cells take fill sites in their own row, so no other cell moves, and
+only the nets of the changed cells lose their wires and are routed again.
+The new wires are then extracted. Since each change is judged on the wires
+before it, a further pass repairs on the new parasitics while setup is below
+10 ps or hold below 6 ps, up to four passes. Last, the cells of paths short
+of hold go slower, with any driver that a slower flavour would put over the
+slew limit held at its flavour (runs/seventh_pass.rst, runs/eighth_pass.rst).
+
+Coefficient hold at the actuators
+=================================
+
+coef_valid and coef_data leave port registers in u_sequencer and are taken by
+the shadow registers of the 16 actuators, which share clk_core. Hold is met at
+an actuator flop when the earliest arrival at the coef port is at least the
+actuator's clock latency plus the hold time of its flop and the hold
+uncertainty of 8 ps. The arrival counts from the clock edge at the clk_core pin
+and includes the block's own insertion at the port register, its
+clock-to-output and the minimum delay of the output path.
+
+The actuators' trees are balanced to 350 ps at the slow corner. They are built
+from the same library, so their latency at FF is taken as 350 ps scaled by the
+ratio of this block's latest clk_core register arrival at FF to that at SS,
+both measured on the same database. On the final database of the eighth pass
+these arrivals are 227.0 ps and 345.1 ps, which gives 230.2 ps.
+
+The actuators' flops are taken to be DFFHQNx1_ASAP7_75t_L. Its hold_rising
+constraint in the kit's LVT sequential Liberty, the larger of the rise and fall
+tables for data and clock slews up to 40 ps, is 23.0 ps at SS and 14.3 ps at FF,
+both from the fall table. These are rounded up to 25 ps and 15 ps.
+
+scripts/check_coef_hold measures the clock arrivals and the earliest arrival at
+each of the 65 coef ports on the final database with its extracted parasitics,
+in one timing session at SS and one at FF with that corner's Liberty, and
+fails if any port arrives before its corner's requirement. The requirement
+comes from the measured arrivals, not from the minimum output delay in
+constraints/func.sdc. The requirement and the eighth pass figures are listed
+below.
+
+======  ==========  =======  ===========  ===========  =============  =========
+corner  latency ps  hold ps  required ps  earliest ps  port           margin ps
+======  ==========  =======  ===========  ===========  =============  =========
+SS           350.0       25        383.0        375.8  coef_data[12]       -7.2
+FF           230.2       15        253.2        227.2  coef_data[12]      -26.0
+======  ==========  =======  ===========  ===========  =============  =========
+
+The eighth pass fails this check. At SS 13 of the 65 ports arrive early, and at
+FF all 65 do. The port registers' floor of 300 ps therefore does not by itself
+keep the coefficient writes clear of hold.
+
+The gap is paid from the output paths rather than by clocking the port
+registers later. The port registers already sit at 300 ps to 310 ps of the
+350 ps cap, together with the command registers, and moving them would change
+the tree. The coefficient outputs have over 148 ps of setup slack at SS in the
+eighth pass, so delay on their paths costs nothing. constraints/func.sdc gives
+them a minimum output delay of -75 ps against the clock's mean register
+arrival (about 174 ps at FF in the eighth pass), so that hold repair at every
+stage holds the earliest arrival at FF to about 174 + 75 + 8 = 257 ps, above
+the 253.2 ps required. One figure serves every corner in an SDC, and at FF the
+gap to the mean is smaller than at SS in picoseconds but binds, since the
+output path's delay grows by about half again from FF to SS. At SS the SDC
+asks only for about 339 ps, so the SS requirement rests on that growth, and
+scripts/check_coef_hold judges both corners.
+
+Guard bands
+===========
+
+The implementation closes to guard bands above the specification's limits,
+since the detailed router's wires differ between runs of the same input and
+the ECOs that follow are judged on this flow's own extraction. The bands and
+their derivation are listed below. The locked limits do not change.
+
+==========================  =========  ==================================================
+figure                      band       derivation
+==========================  =========  ==================================================
+setup at SS, sign-off       +10 ps     four clean runs read -57.9 ps to -61.8 ps before
+                                       the threshold ECO, a spread of 3.9 ps from the
+                                       router alone, and the net ECO's estimate missed
+                                       its routed result by 3.7 ps in the seventh pass
+                                       (+1.06 ps against -2.64 ps); 10 ps covers both
+hold at FF, sign-off        +3 ps      covers the 2.7 ps by which sign-off's extraction
+                                       read the eighth pass's worst hold path below this
+                                       flow's (0.02 ps against 2.66 ps)
+net ECO setup target        10 ps      this flow's SS setup matched sign-off's to 0.1 ps
+                                       in the eighth pass
+net ECO hold target         6 ps       the 3 ps band plus the 2.7 ps difference of the
+                                       two extractions at FF
+threshold ECO setup margin  12 ps      works beyond the setup band, so the net ECO
+                                       starts closer to it
+==========================  =========  ==================================================
+
+A run that passes sign-off but misses a band is recorded as such.
 
 
 =====================

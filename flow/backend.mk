@@ -29,7 +29,7 @@ export FLOW_SETUP_REPAIR ?= -repair_tns 100
 export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
 
 .PHONY: cts shift_hold route eco vt_eco net_eco final views picture-clock picture-final \
-        check-clock check-vt check-four-state check-scan check-cases
+        check-clock check-coef-hold check-vt check-four-state check-scan check-cases
 
 # =============================================================
 # Clock tree and routing
@@ -71,12 +71,13 @@ eco: $(BUILD)/14_eco_route.odb
 # threshold flavours only (flow/scripts/vt_eco.tcl): no cell moves and
 # every wire stays, so the extracted parasitics hold and no routing
 # follows. The clock cap and floor are those of scripts/check_clock, less
-# 5 ps of cap; hold and slew steps keep 5 ps of margin, and a cell goes
-# slower for hold only with 25 ps of setup slack.
+# 5 ps of cap; the setup steps work to 12 ps, above the 10 ps guard band;
+# hold and slew steps keep 5 ps of margin, and a cell goes slower for
+# hold only with 25 ps of setup slack.
 export FLOW_VT_REPAIRS      ?= clock skew setup skew setup hold slew
 export FLOW_VT_CLOCK_CAP    ?= 345
 export FLOW_VT_CLOCK_FLOOR  ?= 300
-export FLOW_VT_SETUP_MARGIN ?= 5
+export FLOW_VT_SETUP_MARGIN ?= 12
 export FLOW_VT_HOLD_MARGIN  ?= 5
 export FLOW_VT_SETUP_GUARD  ?= 25
 export FLOW_VT_SPEF          = $(BUILD)/13_vt_eco_input.spef
@@ -93,23 +94,31 @@ vt_eco: $(BUILD)/13_vt_eco.odb
 # margin, a buffer of its own on the capturing register's clock pin
 # (useful skew, of the size among FLOW_NET_SKEW_CELLS that leaves most
 # slack on both sides of the register) and another size for the path's
-# cells, where hold keeps 5 ps. New and resized cells take fill sites in
+# cells, where hold keeps 5 ps, and a buffer in front of each endpoint
+# short of hold, ports included. New and resized cells take fill sites in
 # their own row; only their nets are routed again, every other wire
-# stays. The slew buffer is of the slowest flavour. After routing the
-# new wires are extracted; while setup is below FLOW_NET_SETUP_TARGET a
-# further pass repairs on them, up to FLOW_NET_PASSES; then cells of
-# paths short of hold go slower, as in the threshold ECO.
-export FLOW_NET_REPAIRS      ?= slew skew setup
+# stays. The slew and hold buffers are of the slowest flavour. After
+# routing the new wires are extracted; while setup is below
+# FLOW_NET_SETUP_TARGET or hold below FLOW_NET_HOLD_TARGET a further
+# pass repairs on them, up to FLOW_NET_PASSES; then cells of paths short
+# of hold go slower, as in the threshold ECO. The targets are the
+# implementation's guard bands over the specification's limits
+# (doc/plan.rst): 10 ps of setup at SS, and at FF 3 ps of hold on
+# sign-off's extraction, which read that corner's worst hold path up to
+# 2.7 ps below this flow's in the eighth pass.
+export FLOW_NET_REPAIRS      ?= slew skew setup hold
 export FLOW_NET_BUFFER       ?= BUFx4f_ASAP7_75t_R
 export FLOW_NET_NEAR         ?= 20
 export FLOW_NET_SKEW_CELLS   ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-export FLOW_NET_SETUP_MARGIN ?= 3
-export FLOW_NET_SETUP_TARGET ?= 1
-export FLOW_NET_PASSES       ?= 3
+export FLOW_NET_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
+export FLOW_NET_SETUP_MARGIN ?= 13
+export FLOW_NET_SETUP_TARGET ?= 10
+export FLOW_NET_HOLD_TARGET  ?= 6
+export FLOW_NET_PASSES       ?= 4
 export FLOW_NET_HOLD_GUARD   ?= 5
 export FLOW_NET_SPEF          = $(BUILD)/14_net_eco_input.spef
 
-$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
+$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_HOLD_BUFFER) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_HOLD_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
 net_eco: $(BUILD)/14_net_eco.odb
 
 # =============================================================
@@ -132,14 +141,19 @@ final: $(FINAL)/$(DESIGN).gds
 # =============================================================
 # Hand-off views
 # =============================================================
-# Each Liberty view is written in a session with one corner loaded.
+# Every view for chip integration goes into one folder, written afresh
+# from the final database. The kit has one set of extraction rules, so
+# one SPEF serves every corner. Each Liberty view is written in a session
+# with one corner loaded, in a folder of its own for the session's
+# constraint copy.
 VIEW_SOURCE ?= $(FINAL)
+TIMING_VIEWS = $(BUILD)/timing_views
 
 define timing_view
-$(VIEWS)/$(DESIGN)_$(1).lib: $(VIEW_SOURCE)/$(DESIGN).gds flow/scripts/timing_view.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS) $(LOGS)
+$(TIMING_VIEWS)/$(1)/$(DESIGN)_$(1).lib: $(VIEW_SOURCE)/$(DESIGN).gds flow/scripts/timing_view.tcl constraints/func.sdc
+	@mkdir -p $(TIMING_VIEWS)/$(1) $(LOGS)
 	FLOW_INPUT=$(VIEW_SOURCE)/$(DESIGN).odb FLOW_SPEF=$(VIEW_SOURCE)/$(DESIGN).spef \
-	    FLOW_VIEW_CORNER=$(1) FLOW_VIEW_LIBS="$(2)" FLOW_RESULTS=$(VIEWS) \
+	    FLOW_VIEW_CORNER=$(1) FLOW_VIEW_LIBS="$(2)" FLOW_RESULTS=$(TIMING_VIEWS)/$(1) \
 	    openroad -no_splash -exit flow/scripts/timing_view.tcl 2>&1 | tee $(LOGS)/view_$(1).log
 endef
 
@@ -147,11 +161,41 @@ $(eval $(call timing_view,slow,$(FLOW_LIBS_SLOW)))
 $(eval $(call timing_view,typical,$(FLOW_LIBS_TYPICAL)))
 $(eval $(call timing_view,fast,$(FLOW_LIBS_FAST)))
 
-views: $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
-	cp $(foreach kind,gds lef v spef def,$(VIEW_SOURCE)/$(DESIGN).$(kind)) $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	rm -f $(VIEWS)/$(DESIGN)_view.sdc
+views: $(foreach corner,slow typical fast,$(TIMING_VIEWS)/$(corner)/$(DESIGN)_$(corner).lib)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(foreach kind,gds lef v spef,$(VIEW_SOURCE)/$(DESIGN).$(kind)) $^ $(VIEWS)/
+	cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	cp flow/kit_setup.sh $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Read-back of the hand-off folder as the chip top reads it, against a
+# kit copy made by the handed-off set-up script; not part of CI. Each
+# part is a session of its own, and every part runs before the result.
+# READBACK_MOVE=PIN moves that pin in a copy of the abstract, and the
+# read-back must then fail.
+READBACK_SOURCE ?= $(VIEWS)
+READBACK_WORK    = $(BUILD)/readback
+READBACK_MOVE   ?=
+READBACK_LEF     = $(if $(READBACK_MOVE),$(READBACK_WORK)/$(DESIGN)_moved.lef,$(READBACK_SOURCE)/$(DESIGN).lef)
+
+.PHONY: readback
+readback:
+	rm -rf $(READBACK_WORK)
+	mkdir -p $(READBACK_WORK) $(LOGS)
+	FLOW_HOME=$(FLOW_HOME) $(READBACK_SOURCE)/kit_setup.sh $(READBACK_WORK)/asap7
+	failed=0; \
+	for part in top func shift; do \
+	    FLOW_HANDOFF=$(READBACK_SOURCE) FLOW_KIT=$(READBACK_WORK)/asap7 FLOW_READBACK_PART=$$part \
+	        FLOW_READBACK_TOP=tests/cases/handoff_top.v FLOW_READBACK_MOVE=$(READBACK_MOVE) \
+	        FLOW_READBACK_WORK=$(READBACK_WORK) \
+	        openroad -no_splash -exit flow/scripts/readback.tcl 2>&1 | tee $(LOGS)/readback_$$part.log || failed=1; \
+	done; \
+	klayout -b -rd handoff=$(READBACK_SOURCE) -rd lef=$(READBACK_LEF) -rd kit=$(READBACK_WORK)/asap7 \
+	    -r flow/scripts/readback_gds.py 2>&1 | tee $(LOGS)/readback_gds.log || failed=1; \
+	grep -h '^FAIL' $(foreach part,top func shift gds,$(LOGS)/readback_$(part).log) || true; \
+	exit $$failed
 
 # =============================================================
 # Own checks
@@ -161,6 +205,11 @@ CHECK_SOURCE ?= $(FINAL)
 check-clock: $(CHECK_SOURCE)/$(DESIGN).gds
 	scripts/check_clock --odb $(CHECK_SOURCE)/$(DESIGN).odb --spef $(CHECK_SOURCE)/$(DESIGN).spef \
 	    --sdc constraints/func.sdc --libs "$(FLOW_LIBS_SLOW)" --work $(CHECKS)/clock
+
+check-coef-hold: $(CHECK_SOURCE)/$(DESIGN).gds
+	scripts/check_coef_hold --odb $(CHECK_SOURCE)/$(DESIGN).odb --spef $(CHECK_SOURCE)/$(DESIGN).spef \
+	    --sdc constraints/func.sdc --libs-slow "$(FLOW_LIBS_SLOW)" --libs-fast "$(FLOW_LIBS_FAST)" \
+	    --work $(CHECKS)/coef_hold
 
 check-vt: $(CHECK_SOURCE)/$(DESIGN).gds
 	scripts/check_vt $(CHECK_SOURCE)/$(DESIGN).v
@@ -174,6 +223,7 @@ check-scan: $(CHECK_SOURCE)/$(DESIGN).gds
 # Each check must fail on its bad input.
 check-cases:
 	! scripts/check_clock --report tests/cases/clock_arrivals_late.rpt
+	! scripts/check_coef_hold --report tests/cases/coef_hold_early.rpt
 	! scripts/check_vt tests/cases/vt_slvt_heavy.v
 	! scripts/check_four_state tests/cases/four_state_unknown_ready.v --work $(CHECKS)/case_four_state
 	! scripts/check_scan tests/cases/scan_broken_chain.v --work $(CHECKS)/case_scan

@@ -62,8 +62,12 @@ FLOW_LIBS_FAST = $(subst _SS_,_FF_,$(FLOW_LIBS_SLOW))
 # =============================================================
 # Floorplan
 # =============================================================
+# The outline is given (fixed at the RTL freeze, doc/plan.rst): a 3:2 core
+# whose area puts the frozen netlist's cells and macros at 52% utilization.
 FLOW_UTILIZATION   = 52
 FLOW_ASPECT        = 1.5
+FLOW_CORE_WIDTH    = 271.35
+FLOW_CORE_HEIGHT   = 180.90
 FLOW_MACRO_CHANNEL = 12
 FLOW_MACRO_HALO    = 2
 FLOW_MIN_LAYER     = M2

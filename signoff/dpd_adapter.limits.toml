@@ -82,3 +82,9 @@ figure = "adapt_cycles_over_model"
 value  = "bench_adapt_cycles - bench_model_cycles"
 min    = 0
 max    = 0
+
+# outline at RTL freeze: 3:2 core at 52% starting utilization of the
+# frozen netlist (core 271.35 x 180.90 um, die 277.83 x 185.22 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 51460

@@ -18,10 +18,14 @@ proc um {value} {
 }
 
 # =============================================================
-# Core size from the synthesized area
+# Core outline, given
 # =============================================================
-# Utilization counts cells and macros over the core. The core is a whole
-# number of row pairs high and 3:2, which keeps its width on the site grid.
+# The outline was fixed at the RTL freeze: a 3:2 core at 52% starting
+# utilization of the frozen netlist, a whole number of row pairs high
+# (doc/plan.rst, "Floorplan", gives the derivation). The stage takes it as
+# given figures and does not recompute it from each synthesis; the
+# synthesized area is only measured here, and scripts/check_floorplan
+# judges the starting utilization against 52%.
 set row_height 0.27
 set site_width 0.054
 set cell_area  0.0
@@ -41,10 +45,16 @@ if {[llength $macros] != 18} {
     error "floorplan: expected 18 SRAM macros, found [llength $macros]"
 }
 
-set utilization [expr {$::env(FLOW_UTILIZATION) / 100.0}]
-set aspect      $::env(FLOW_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / (2 * $row_height)) * 2 * $row_height}]
+set core_width  $::env(FLOW_CORE_WIDTH)
+set core_height $::env(FLOW_CORE_HEIGHT)
+set rows [expr {$core_height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6 || int(round($rows)) % 2 != 0} {
+    error "floorplan: core height $core_height um is not a whole number of row pairs"
+}
+set sites [expr {$core_width / $site_width}]
+if {abs($sites - round($sites)) > 1e-6} {
+    error "floorplan: core width $core_width um is not a whole number of sites"
+}
 
 # macro rows and the north pin gap
 set macro_width  [um [[[lindex $macros 0] getMaster] getWidth]]
@@ -55,13 +65,11 @@ set pair_width   [expr {2 * $macro_width + $channel}]
 set pin_gap      20.0
 set gram_space   8.0
 
-# The north row, its pin gap and the gram column must fit across the core,
-# so a small netlist widens the core and lowers the utilization.
+# The north row, its pin gap and the gram column must fit across the core.
 set least_width [expr {4 * $pair_width + $pin_gap + 2 * ($macro_width + $gram_space)}]
-while {$aspect * $core_height < $least_width} {
-    set core_height [expr {$core_height + 2 * $row_height}]
+if {$core_width < $least_width} {
+    error "floorplan: core width $core_width um is under the $least_width um that the macro rows need"
 }
-set core_width [expr {$aspect * $core_height}]
 
 # Margins keep the die 3:2 as well: 60 sites by 8 rows.
 set margin_x [expr {60 * $site_width}]

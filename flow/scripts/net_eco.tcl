@@ -11,12 +11,15 @@
 #          paths that it launches keep setup
 #   setup  cells of paths short of setup by less than the margin take
 #          another size of their family and flavour where hold allows
+#   hold   each endpoint short of hold by less than FLOW_NET_HOLD_TARGET,
+#          ports included, gets a buffer in front of its pin
 # A new or grown cell takes fill sites in its own row (net_steps.tcl),
 # no other cell moves, and only the nets of the changed cells lose their
 # wires. The global route is redone for those nets alone, and detailed
 # routing keeps every other wire and routes them. The new wires are
 # extracted, and a further pass (up to FLOW_NET_PASSES) repairs on them
-# while the worst setup slack is below FLOW_NET_SETUP_TARGET: the steps
+# while the worst setup slack is below FLOW_NET_SETUP_TARGET or hold below
+# FLOW_NET_HOLD_TARGET: the steps
 # judge each change on the parasitics of the wires before it, and a
 # changed net's new wire can be slower than its old one.
 source [file dirname [info script]]/corners.tcl
@@ -88,6 +91,8 @@ for {set pass 1} {$pass <= $::env(FLOW_NET_PASSES)} {incr pass} {
             skew  { net_skew_step $::env(FLOW_NET_SKEW_CELLS) $::env(FLOW_NET_SETUP_MARGIN) \
                         $::env(FLOW_NET_HOLD_GUARD) $::env(FLOW_VT_CLOCK_CAP) $port_pins }
             setup { net_setup_step $::env(FLOW_NET_SETUP_MARGIN) $::env(FLOW_NET_HOLD_GUARD) 4 }
+            hold  { net_hold_buffer_step $::env(FLOW_NET_HOLD_BUFFER) $::env(FLOW_NET_HOLD_TARGET) \
+                        $::env(FLOW_NET_SETUP_MARGIN) 3 }
             default { error "net_eco: unknown repair $repair" }
         }
         summary $repair$suffix
@@ -142,10 +147,11 @@ for {set pass 1} {$pass <= $::env(FLOW_NET_PASSES)} {incr pass} {
     }
     summary routed$suffix
     set setup [net_worst max slow]
-    if {$setup >= $::env(FLOW_NET_SETUP_TARGET)} {
+    set hold [expr {min([net_worst min fast], [net_worst min slow])}]
+    if {$setup >= $::env(FLOW_NET_SETUP_TARGET) && $hold >= $::env(FLOW_NET_HOLD_TARGET)} {
         break
     }
-    puts "net_eco: pass $pass leaves setup $setup ps, below $::env(FLOW_NET_SETUP_TARGET) ps"
+    puts "net_eco: pass $pass leaves setup $setup ps and hold $hold ps, targets $::env(FLOW_NET_SETUP_TARGET) and $::env(FLOW_NET_HOLD_TARGET) ps"
 }
 
 # Cells of paths short of hold go slower (flavour swaps, which keep

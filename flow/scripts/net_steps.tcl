@@ -447,6 +447,9 @@ proc net_register_slacks {cell clock_name} {
 # the leaf net, and the buffer and its net are removed.
 proc net_skew_undo {clock_iterm leaf buffer} {
     set own_net [$clock_iterm getNet]
+    set touch [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    $own_net setDoNotTouch 0
     $clock_iterm disconnect
     $clock_iterm connect $leaf
     foreach iterm [$buffer getITerms] {
@@ -454,6 +457,7 @@ proc net_skew_undo {clock_iterm leaf buffer} {
             $iterm disconnect
         }
     }
+    $leaf setDoNotTouch $touch
     odb::dbInst_destroy $buffer
     if {$own_net ne "NULL" && $own_net ne $leaf && [llength [$own_net getITerms]] == 0} {
         odb::dbNet_destroy $own_net
@@ -579,6 +583,152 @@ proc net_skew_step {cells margin hold_guard cap port_pins} {
             [$buffer getName] [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
             $name $end_slack $slack $launch_before $launch $hold $arrival]
         puts "net_eco: [lindex $net_changes end]"
+    }
+}
+
+# =============================================================
+# Hold: a buffer in front of the capturing pin
+# =============================================================
+# Each endpoint short of hold by less than target at either corner, an
+# input or output port's path too, gets a buffer of its own in front of
+# the capturing pin (for an output port, in front of the port's output
+# buffer), in the fill next to that pin. The flavour swaps of the hold
+# step after routing cannot help a path whose cells are already of the
+# slowest flavour, as the scan inputs' are. A buffer is kept only where
+# hold gains, the endpoint keeps setup_guard of setup and the worst
+# setup slack does not lose. Rounds repeat on what is left.
+proc net_endpoint_slack {endpoint delay} {
+    set paths [find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1 -sort_by_slack]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+proc net_hold_load_pin {endpoint} {
+    if {![get_property $endpoint is_port]} {
+        return $endpoint
+    }
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $endpoint]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inputs {}
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal]} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] == 1} {
+            set input [lindex $inputs 0]
+            return [get_pins -quiet [string cat [[$input getInst] getName] / [[$input getMTerm] getName]]]
+        }
+    }
+    return {}
+}
+
+proc net_hold_undo {iterm old_net buffer} {
+    set own_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $old_net
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm getNet] ne "NULL"} {
+            $buffer_iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    if {$own_net ne "NULL" && $own_net ne $old_net && [llength [$own_net getITerms]] == 0
+            && [llength [$own_net getBTerms]] == 0} {
+        odb::dbNet_destroy $own_net
+    }
+}
+
+proc net_hold_buffer_step {buffer_cell target setup_guard rounds} {
+    global net_changes net_hold_count
+    if {![info exists net_hold_count]} {
+        set net_hold_count 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+        error "net_eco: no cell $buffer_cell"
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set endpoints [dict create]
+        foreach scene {fast slow} {
+            foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+                    -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+                set endpoint [get_property $path endpoint]
+                dict set endpoints [get_full_name $endpoint] $endpoint
+            }
+        }
+        set kept 0
+        foreach endpoint [dict values $endpoints] {
+            set load_pin [net_hold_load_pin $endpoint]
+            if {[llength $load_pin] != 1} {
+                puts "net_eco: hold endpoint [get_full_name $endpoint] has no pin to buffer, left"
+                continue
+            }
+            set inst [vt_find_inst [get_full_name [get_cells -of_objects $load_pin]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [get_property $load_pin lib_pin_name]]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set old_net [$iterm getNet]
+            if {$old_net eq "NULL" || [$old_net isDoNotTouch] || [$old_net isSpecial]} {
+                continue
+            }
+            set hold_before [net_endpoint_slack $endpoint min]
+            set setup_before [net_endpoint_slack $endpoint max]
+            set worst [net_worst max slow]
+            lassign [$iterm getAvgXY] - px py
+            set buffer_name net_eco_hold_[incr net_hold_count]
+            insert_buffer -buffer_cell $buffer_cell -load_pins $load_pin \
+                -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net
+            set buffer NULL
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set buffer [$other getInst]
+                }
+            }
+            if {$buffer eq "NULL" || [$iterm getNet] eq $old_net} {
+                error "net_eco: no hold buffer drives [get_full_name $endpoint]"
+            }
+            set hold [net_endpoint_slack $endpoint min]
+            set setup [net_endpoint_slack $endpoint max]
+            set spot {}
+            if {$hold > $hold_before + 0.5 && $setup >= $setup_guard
+                    && [net_worst max slow] >= min($worst, $setup_guard) - 0.01} {
+                set spot [net_find_spot $px $py [$master getWidth] 4]
+            }
+            if {$spot eq {}} {
+                net_hold_undo $iterm $old_net $buffer
+                puts [format "net_eco: hold %s left (hold %.1f to %.1f ps, setup %.1f to %.1f ps)" \
+                    [get_full_name $endpoint] $hold_before $hold $setup_before $setup]
+                continue
+            }
+            lassign $spot x y orient
+            $buffer setOrient $orient
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus FIRM
+            net_take_span $y $x [expr {$x + [$master getWidth]}] $buffer
+            net_mark_nets $buffer
+            incr kept
+            lappend net_changes [format "hold   %-40s %s at (%.3f, %.3f) in front of %s: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+                [$buffer getName] $buffer_cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                [get_full_name $endpoint] $hold_before $hold $setup_before $setup]
+            puts "net_eco: [lindex $net_changes end]"
+        }
+        puts "net_eco: hold buffer round $round, [dict size $endpoints] endpoints below $target ps, $kept buffers kept"
+        if {!$kept} {
+            break
+        }
     }
 }
 
