@@ -28,7 +28,7 @@ export FLOW_SETUP_REPAIR ?= -repair_tns 100
 # paths only.
 export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
 
-.PHONY: cts shift_hold route eco vt_eco net_eco final views picture-clock picture-final \
+.PHONY: cts shift_hold route vt_eco net_eco final views picture-clock picture-final \
         check-clock check-coef-hold check-vt check-four-state check-scan check-cases
 
 # =============================================================
@@ -41,28 +41,6 @@ $(eval $(call stage,12_route,$(BUILD)/11_shift_hold.odb,route,$(FLOW_MIN_LAYER) 
 cts:        $(BUILD)/10_cts.odb
 shift_hold: $(BUILD)/11_shift_hold.odb
 route:      $(BUILD)/12_route.odb
-
-# =============================================================
-# ECO
-# =============================================================
-# A scripted change on the routed database: the routed wires are
-# extracted, then FLOW_ECO_REPAIRS runs in order (clock: the tree's
-# buffers stepped towards the insertion window; design: slew, load and
-# fanout; setup; hold), and the nets are routed again in a second
-# session. The repair sees the new nets by estimate only, so setup and hold
-# are repaired to 10 ps of margin, and the tree to 10 ps under the 350 ps
-# insertion cap.
-export FLOW_ECO_REPAIRS      ?= clock design setup hold
-export FLOW_ECO_CLOCK_CAP    ?= 340
-export FLOW_ECO_CLOCK_FLOOR  ?= 300
-export FLOW_ECO_SETUP_REPAIR ?= -repair_tns 100 -setup_margin 10
-export FLOW_ECO_HOLD_MARGIN  ?= 10
-export FLOW_ECO_SLEW_MARGIN  ?= 10
-export FLOW_ECO_SPEF          = $(BUILD)/13_eco_input.spef
-
-$(eval $(call stage,13_eco,$(BUILD)/12_route.odb,eco,$(FLOW_DONT_USE) $(FLOW_ECO_REPAIRS) $(FLOW_ECO_CLOCK_CAP) $(FLOW_ECO_CLOCK_FLOOR) $(FLOW_ECO_SETUP_REPAIR) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ECO_SLEW_MARGIN) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/routing.tcl flow/scripts/clock_balance.tcl))
-$(eval $(call stage,14_eco_route,$(BUILD)/13_eco.odb,eco_route,$(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),flow/scripts/routing.tcl))
-eco: $(BUILD)/14_eco_route.odb
 
 # =============================================================
 # Threshold ECO
@@ -125,9 +103,8 @@ net_eco: $(BUILD)/14_net_eco.odb
 # Final database, netlist, parasitics and GDS
 # =============================================================
 # The final stage reads the net ECO's database. FINAL_SOURCE =
-# $(BUILD)/13_vt_eco.odb takes the threshold ECO's instead,
-# $(BUILD)/12_route.odb the route stage's, and $(BUILD)/14_eco_route.odb
-# the rerouting ECO's (README).
+# $(BUILD)/13_vt_eco.odb takes the threshold ECO's instead, and
+# $(BUILD)/12_route.odb the route stage's.
 FINAL_SOURCE ?= $(BUILD)/14_net_eco.odb
 $(FINAL)/$(DESIGN).gds: $(FINAL_SOURCE) flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -165,9 +142,7 @@ views: $(foreach corner,slow typical fast,$(TIMING_VIEWS)/$(corner)/$(DESIGN)_$(
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(foreach kind,gds lef v spef,$(VIEW_SOURCE)/$(DESIGN).$(kind)) $^ $(VIEWS)/
-	cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
-	cp flow/kit_setup.sh $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc flow/kit_setup.sh $(VIEWS)/
 	ls -l $(VIEWS)
 
 # Read-back of the hand-off folder as the chip top reads it, against a
