@@ -177,7 +177,9 @@ The findings are listed below.
      - scripts/check_clock in the back end; passes on the sixth pass after
        the threshold ECO, 344.7 ps and port registers from 300.7 ps (runs/
        sixth_pass.rst). scripts/check_coef_hold on the final database at SS
-       and FF fails on the eighth pass, by 7.2 ps at SS and 26.0 ps at FF
+       and FF fails on the eighth pass, by 7.2 ps at SS and 26.0 ps at FF,
+       and passes on the ninth, +73.7 ps at SS and +8.0 ps at FF, with
+       check_clock at 347.9 ps (runs/ninth_pass.rst)
    * - DR-19
      - An asynchronous reset assertion changed valid and ready between clock
        edges, at the neighbours' sampling edge.
@@ -230,6 +232,7 @@ The following limits remain.
 * Slew failed on 7 pins at the slow corner after the threshold ECO (scan
   inputs and u_mem_bas3 nets); the net ECO buffers them and the sign-off
   run finds none over the limit (runs/seventh_pass.rst). On the clean
-  ``make signoff`` of the eighth pass, setup at SS is met by 5.0 ps (the
-  net ECO's useful skew at four capturing registers) and hold at FF by
-  0.02 ps, on a scan-input port path (runs/eighth_pass.rst).
+  ``make signoff`` of the ninth pass, setup at SS is met by 11.4 ps and hold
+  at FF by 6.0 ps, above the guard bands of 10 ps and 3 ps, after three
+  passes of the net ECO, whose hold step now buffers port paths too
+  (runs/ninth_pass.rst).

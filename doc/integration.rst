@@ -11,7 +11,7 @@ level with eighteen fakeram_256x64 macros, two asynchronous clocks and a power
 grid on M8 and M9 whose M9 straps are the block's supply pins. The top places
 it with the front end abutting its west edge and the actuators' coefficient bus
 leaving its east edge, times it through its Liberty views, and merges its GDS.
-The figures below are those of the eighth pass (runs/eighth_pass.rst),
+The figures below are those of the ninth pass (runs/ninth_pass.rst),
 measured on its final database, netlist and parasitics, and each table names
 that run.
 
@@ -25,7 +25,8 @@ Outline
 
 The outline is fixed. The block's origin is the lower-left corner of the die at
 (0, 0), and the LEF places its foreign cell at that point with no offset. The
-outline of the eighth pass's LEF and DEF is listed below.
+outline of the ninth pass's LEF and DEF, the same as the eighth pass's, is
+listed below.
 
 ==========================  ==================================================
 item                        value
@@ -43,7 +44,7 @@ Pins by interface
 
 Each interface sits on one edge, as the specification's requirements place
 them. Positions are pin centres along the edge, measured from the origin. The
-pin map of the eighth pass is listed below.
+pin map of the ninth pass, the same as the eighth pass's, is listed below.
 
 ===================  =======  ========  =====  =======================  ========
 interface            pins     edge      layer  span along the edge      pitch
@@ -112,7 +113,7 @@ capture the cmd and coef inputs or launch the cmd and coef outputs, arrive
 between 300 ps and 350 ps. scripts/check_clock measures both on the final
 database at SS. The window is defined at SS only.
 
-The arrivals of the eighth pass at each corner are listed below, in ps from the
+The arrivals of the ninth pass at each corner are listed below, in ps from the
 rising edge at the clock pin, on the final database with its SPEF and
 constraints/func.sdc, with one corner loaded in each timing session. A late
 arrival carries the 1.05 late derate, as scripts/check_clock reads it, and an
@@ -124,9 +125,9 @@ corner  clk_core        SRAM clock      cmd port        coef port       coef por
         registers,      pins, late      registers,      registers,      registers,      registers,
         late                            late            late            early           late
 ======  ==============  ==============  ==============  ==============  ==============  ==============
-SS      276.7 to 345.1  288.8 to 310.8  302.7 to 306.6  300.4 to 310.0  257.5 to 265.4  114.7 to 120.6
-TT      206.0 to 268.5  225.9 to 247.6  237.8 to 241.3  230.8 to 242.7  198.8 to 207.6  83.5 to 89.5
-FF      166.5 to 227.0  190.2 to 212.3  201.0 to 204.1  190.2 to 204.4  164.2 to 175.1  65.5 to 71.8
+SS      277.2 to 347.9  294.5 to 313.8  310.9 to 314.7  300.5 to 313.9  258.2 to 268.6  114.9 to 120.9
+TT      206.7 to 273.9  231.2 to 251.6  245.7 to 249.2  231.3 to 247.6  199.5 to 212.4  83.6 to 89.7
+FF      167.4 to 235.3  195.3 to 216.1  208.8 to 211.9  192.4 to 210.8  166.1 to 180.7  65.6 to 72.0
 ======  ==============  ==============  ==============  ==============  ==============  ==============
 
 Coefficient writes at the actuators
@@ -154,18 +155,26 @@ against the clock's mean register arrival. The flow's hold repair therefore adds
 delay to the output paths for the gap between the block's clock and the
 actuators', so that the coefficient writes clear the actuators' hold.
 
-The eighth pass was built with a minimum output delay of 0 ps there, and it
-does not meet the requirement at either corner. Its figures are listed below
-in ps. The FF latency is 350 ps x 227.0 / 345.1, from the latest clk_core
-register arrivals of section "Insertion window".
+The ninth pass was built with these constraints, and it meets the
+requirement at both corners, by 73.7 ps at SS and by 8.0 ps at FF. Its
+figures from scripts/check_coef_hold are listed below in ps. The FF latency
+is 350 ps x 235.3 / 347.9, from the latest clk_core register arrivals of
+section "Insertion window".
 
 ======  ===========  =========  ========  ==================  =========  =========
 corner  actuator     flop hold  required  earliest arrival    margin     ports
-        latency                           (coef_data[12])                early
+        latency                           (coef_data[7])                 early
 ======  ===========  =========  ========  ==================  =========  =========
-SS      350.0        25         383.0     375.8               -7.2       13 of 65
-FF      230.2        15         253.2     227.2               -26.0      65 of 65
+SS      350.0        25         383.0     456.7               73.7       0 of 65
+FF      236.7        15         259.7     267.6               8.0        0 of 65
 ======  ===========  =========  ========  ==================  =========  =========
+
+FF is the binding corner. There 2 of the 65 ports arrive within 10 ps of the
+requirement and 57 within 20 ps. A top whose actuators' flops hold longer
+than the assumed 15 ps at FF, or whose actuator clock arrives later there
+than the scaled latency, repeats the check with its own figures. The
+eighth pass, built with a minimum output delay of 0 ps there, missed the
+requirement by 7.2 ps at SS and by 26.0 ps at FF.
 
 
 ======
@@ -242,9 +251,10 @@ tester needs no phase relation between them. constraints/shift.sdc gives every
 scan and interface port 3 ns outside the block, with 60 ps of setup and 8 ps
 of hold uncertainty.
 
-The chains of the eighth pass, from scripts/check_scan on the final netlist,
-are listed below. The ASAP7 scan flop has only a QN output, so a chain
-delivers its input inverted when it holds an odd number of inversions.
+The chains of the ninth pass, from scripts/check_scan on the final netlist,
+are listed below. They are the same as the eighth pass's. The ASAP7 scan flop
+has only a QN output, so a chain delivers its input inverted when it holds an
+odd number of inversions.
 
 =========  ==========  =======================  ========
 chain      clock       flops                    inverts
@@ -256,7 +266,7 @@ chain      clock       flops                    inverts
 all        both        9,707, longest 306
 =========  ==========  =======================  ========
 
-In the eighth pass shift mode met setup by 6.43 ns at SS, and its hold figures
+In the ninth pass shift mode met setup by 6.42 ns at SS, and its hold figures
 were those of the functional mode.
 
 
@@ -296,16 +306,16 @@ The power comes from the testbench's workload run on the final netlist at TT
 (0.70 V). The 18 macros are all counted as active, at the power of their
 Liberty view plus the 1.5 mW each that the specification's IR-drop target
 assumes. The drop is static, with ideal supplies at the feed points above. The
-figures of the eighth pass are listed below.
+figures of the ninth pass are listed below.
 
 ==================================  ===========================================
 figure                              value
 ==================================  ===========================================
-power, workload at TT               106.7 mW, of which the macros 82.9 mW
+power, workload at TT               106.8 mW, of which the macros 82.9 mW
                                     (55.9 mW from their view, 27.0 mW assumed),
-                                    clock 7.2 mW, registers 8.2 mW, other
+                                    clock 7.2 mW, registers 8.3 mW, other
                                     logic 8.4 mW
-current per rail                    152.5 mA (106.7 mW at 0.70 V)
+current per rail                    152.5 mA (106.8 mW at 0.70 V)
 VDD, worst static drop              19.0 mV (2.72%), at u_mem_bas3/u_hi
 VSS, worst static drop              19.8 mV (2.83%), at u_mem_gram/u_hi
 left of 3% (21 mV) for the top      VDD 2.0 mV (0.28%), VSS 1.2 mV (0.17%)
@@ -340,7 +350,7 @@ fails on it. The top can run the same script for its own flow.
 scripts/check_shapes takes one or more netlists and fails if any of them names
 fakeram_256x128, or is missing or holds no module. The Makefile runs it on the
 synthesized netlist before the netlist is kept, and CI runs it on every
-landing. Its results on the eighth pass's netlists are listed below.
+landing. Its results on the ninth pass's netlists are listed below.
 
 ==========================  ====================================================
 netlist                     result

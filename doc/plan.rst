@@ -1039,15 +1039,17 @@ each of the 65 coef ports on the final database with its extracted parasitics,
 in one timing session at SS and one at FF with that corner's Liberty, and
 fails if any port arrives before its corner's requirement. The requirement
 comes from the measured arrivals, not from the minimum output delay in
-constraints/func.sdc. The requirement and the eighth pass figures are listed
-below.
+constraints/func.sdc. The requirement and the figures of the eighth and
+ninth passes are listed below.
 
-======  ==========  =======  ===========  ===========  =============  =========
-corner  latency ps  hold ps  required ps  earliest ps  port           margin ps
-======  ==========  =======  ===========  ===========  =============  =========
-SS           350.0       25        383.0        375.8  coef_data[12]       -7.2
-FF           230.2       15        253.2        227.2  coef_data[12]      -26.0
-======  ==========  =======  ===========  ===========  =============  =========
+======  ======  ==========  =======  ===========  ===========  =============  =========
+pass    corner  latency ps  hold ps  required ps  earliest ps  port           margin ps
+======  ======  ==========  =======  ===========  ===========  =============  =========
+eighth  SS           350.0       25        383.0        375.8  coef_data[12]       -7.2
+eighth  FF           230.2       15        253.2        227.2  coef_data[12]      -26.0
+ninth   SS           350.0       25        383.0        456.7  coef_data[7]       +73.7
+ninth   FF           236.7       15        259.7        267.6  coef_data[7]        +8.0
+======  ======  ==========  =======  ===========  ===========  =============  =========
 
 The eighth pass fails this check. At SS 13 of the 65 ports arrive early, and at
 FF all 65 do. The port registers' floor of 300 ps therefore does not by itself
@@ -1065,7 +1067,8 @@ the 253.2 ps required. One figure serves every corner in an SDC, and at FF the
 gap to the mean is smaller than at SS in picoseconds but binds, since the
 output path's delay grows by about half again from FF to SS. At SS the SDC
 asks only for about 339 ps, so the SS requirement rests on that growth, and
-scripts/check_coef_hold judges both corners.
+scripts/check_coef_hold judges both corners. The ninth pass, the first built
+with the -75 ps delay, meets both (runs/ninth_pass.rst).
 
 Guard bands
 ===========

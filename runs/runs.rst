@@ -38,4 +38,8 @@ pass8d     2076d38  net ECO (2 pass)  +5.01      n/a          +1.25 fast   n/a  
 pass8d     2076d38  sign-off timing   +5.0       n/a          +0.04 FF     0         n/a    n/a           eighth_pass.rst
 pass8c     2076d38  net ECO (2 pass)  +5.01      n/a          +1.22 fast   n/a       n/a    n/a           eighth_pass.rst
 pass8c     2076d38  sign-off (clean)  +5.0       0.0          +0.02 FF     0         0      15,427        eighth_pass.rst
+pass9      2076d38  global route      -30.5      n/a          +5.2 fast    0         n/a    n/a           ninth_pass.rst
+pass9      2076d38  threshold ECO     -20.4      n/a          +2.1 fast    n/a       n/a    n/a           ninth_pass.rst
+pass9      2076d38  net ECO (3 pass)  +11.39     n/a          +6.03 fast   n/a       n/a    n/a           ninth_pass.rst
+pass9      2076d38  sign-off (clean)  +11.4      0.0          +6.0 FF      0         0      15,436        ninth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
