@@ -12,48 +12,50 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 ![routed layout](runs/layout.png)
 
-The sign-off run passes: **SIGNOFF PASS** from `make signoff` run as one
-invocation in a fresh clone of commit 071b14d with an empty build folder
-(runs/eighth_pass.rst); the own checks passed in the same invocation.
-After routing, two scripted ECO stages run on the routed database. A
-threshold ECO (flow/scripts/vt_eco.tcl) swaps cells only between threshold
-flavours of equal outline, so it keeps every routed wire; it meets the
-clock insertion cap of 350 ps and hold. A net ECO
-(flow/scripts/net_eco.tcl) then buffers the few nets over the slew limit,
-gives the capturing registers of the last setup paths a clock buffer of
-their own (useful skew) and sizes path cells, in fill sites of their own
-rows, routes only the nets it changed, and repeats on the extracted new
-wires while setup is below 1 ps. signoff/pending is empty.
+**Release 1.0** is the commit titled "Release 1.0", whose figures come from the ninth
+pass: `make signoff FLOW_THREADS=10` run as one invocation in a fresh clone
+of commit 9f05dcb with an empty build folder, which ended in **SIGNOFF PASS**
+with every own check passing (runs/ninth_pass.rst). Later commits up to the
+release change only the hand-off views' target, the read-back, records and
+documents. After routing, two scripted ECO stages run on the routed
+database. A threshold ECO (flow/scripts/vt_eco.tcl) swaps cells only
+between threshold flavours of equal outline, so it keeps every routed wire.
+A net ECO (flow/scripts/net_eco.tcl) then buffers the few nets over the
+slew limit, gives the capturing registers of the last setup paths a clock
+buffer of their own (useful skew), sizes path cells and buffers the
+endpoints short of hold, in fill sites of their own rows, routes only the
+nets it changed, and repeats on the extracted new wires until the guard
+bands of doc/plan.rst are met. signoff/pending is empty. The hand-off views
+and their use at the chip top are described in doc/integration.rst.
 
 ## Targets and results
 
 The targets are the specification's (doc/plan.rst); the measured figures name
-the run that gave them. "Eighth pass" is runs/eighth_pass.rst: RTL 2076d38,
+the run that gave them. "Ninth pass" is runs/ninth_pass.rst: RTL 2076d38,
 `make signoff FLOW_THREADS=10` as one invocation in a fresh clone of commit
-071b14d with an empty build folder, sign-off's own extraction (the
-figures of its `SIGNOFF_FLAGS=--record` repeat on the same database are
-the same).
+9f05dcb with an empty build folder, with sign-off's own extraction.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 904.224 ps | met, WNS +5.0 ps | eighth pass, sign-off |
-| core clock, TT and FF | 904.224 ps | met (+157.2 ps, +211.4 ps) | eighth pass, sign-off |
-| sample clock | 2034.505 ps | met | eighth pass, sign-off |
-| hold, every corner and mode | 8 ps uncertainty | met: +12.9 ps at SS, +8.1 ps at TT, +0.02 ps at FF | eighth pass, sign-off |
-| shift mode, 100 MHz | 10 ns | met (setup +6.43 ns, hold as in func) | eighth pass, sign-off |
-| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 345.1 ps; port registers 300.4 ps to 310.0 ps | scripts/check_clock, eighth pass |
-| port registers near their mean arrival | 45.2 ps (5% of the period) | 17.0 ps | eighth pass, sign-off |
-| slew | 320 ps | met, no pin over | eighth pass, sign-off |
-| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, eighth pass |
-| count against the reference model | equal | 35,817 = 35,817 | bench, eighth pass |
-| size | about 50,000 cells, ceiling 100,000 | 99,624 cells at synthesis (sign-off), 117,884 in the final netlist | eighth pass |
-| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, eighth pass |
-| SLVT share | at most 28% of cells | 5.89% | scripts/check_vt, eighth pass |
-| outline | 3:2, 52% starting utilization | core 271.35 x 180.90 um, 57.6% after routing | eighth pass |
-| static IR drop | at most 3% per rail | 2.83% on the worse rail | eighth pass, sign-off |
-| power, workload at TT | none | 106.7 mW | eighth pass, sign-off |
-| DRC | clean | no judged rule broken in the 107 of 532 windows checked | eighth pass, sign-off |
-| LVS | clean | clean (metal traced to cell pins, no device extraction) | eighth pass, sign-off |
+| core clock, SS 0.63 V 100 C | 904.224 ps | met, WNS +11.4 ps (guard band +10 ps) | ninth pass, sign-off |
+| core clock, TT and FF | 904.224 ps | met (+161.9 ps, +215.9 ps) | ninth pass, sign-off |
+| sample clock | 2034.505 ps | met | ninth pass, sign-off |
+| hold, every corner and mode | 8 ps uncertainty | met: +8.2 ps at SS, +8.3 ps at TT, +6.0 ps at FF (guard band +3 ps) | ninth pass, sign-off |
+| shift mode, 100 MHz | 10 ns | met (setup +6.42 ns, hold as in func) | ninth pass, sign-off |
+| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 347.9 ps; port registers 300.5 ps to 314.7 ps | scripts/check_clock, ninth pass |
+| coefficient writes at the actuators' flops | hold met at SS and FF | +73.7 ps at SS, +8.0 ps at FF | scripts/check_coef_hold, ninth pass |
+| port registers near their mean arrival | 45.2 ps (5% of the period) | 14.9 ps | ninth pass, sign-off |
+| slew | 320 ps | met, no pin over | ninth pass, sign-off |
+| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, ninth pass |
+| count against the reference model | equal | 35,817 = 35,817 | bench, ninth pass |
+| size | about 50,000 cells, ceiling 100,000 | 99,624 cells at synthesis (sign-off), 118,036 in the final netlist | ninth pass |
+| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, ninth pass |
+| SLVT share | at most 28% of cells | 5.84% | scripts/check_vt, ninth pass |
+| outline | 3:2, 52% starting utilization; die at most 51,460 um2 | core 271.35 x 180.90 um, die 51,459.7 um2, 57.6% after routing | ninth pass |
+| static IR drop | at most 3% per rail | 2.83% on the worse rail | ninth pass, sign-off |
+| power, workload at TT | none | 106.8 mW | ninth pass, sign-off |
+| DRC | clean | no judged rule broken in the 107 of 532 windows of each of three draws | ninth pass, sign-off and `--seed` 2 and 3 |
+| LVS | clean | clean (metal traced to cell pins, no device extraction) | ninth pass, sign-off |
 
 ## Status
 
@@ -62,64 +64,65 @@ reason from a report, a review or a failing test. One change has been made since
 listed in doc/plan.rst with the report line that called for it.
 
 Closed: the specification, the bit-exact and cycle-exact reference model, the
-full RTL, and the testbench. `make signoff FLOW_THREADS=10`, run as one
-invocation in a fresh clone of commit 071b14d with an empty build folder,
-ran kit set-up, synthesis, every stage, the GDS, the views, the whole
-sign-off run and the own checks in 3 h 2 min on this machine and returned
-0 (runs/eighth_pass.rst). The sign-off run ended in SIGNOFF PASS: lock,
-design, bench, coverage, mutants, gatesim (the 12 runs on the synthesized
-and the final netlist), size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, lvs, drc, ir, clocks, parasitics, electrical,
-slack, corners, sdc, constrained, exceptions, power, goals and record
-passed; frozen, antenna, rebuilt, levels and faults had nothing to judge
-(the configuration has no sections for them), and lock has nothing to
-compare in a clone outside the project's tree. The own checks on its final
-netlist: scripts/check_clock (345.1 ps, port registers 300.4 ps to 310.0
-ps), scripts/check_scan (32 chains, 9,707 flops, longest 306),
-scripts/check_four_state and scripts/check_vt (5.89%) pass, and `make
-check-cases` showed each own check failing on its bad input in
-tests/cases. runs/signoff.csv holds that database's figures.
+full RTL, the testbench, and the implementation to a signed GDS.
+`make signoff FLOW_THREADS=10`, run as one invocation in a fresh clone of
+commit 9f05dcb with an empty build folder, ran kit set-up, synthesis, every
+stage, the GDS, the views, the whole sign-off run and the own checks in
+3 h 17 min on this machine and returned 0 (runs/ninth_pass.rst). The
+sign-off run ended in SIGNOFF PASS: lock, design, bench, coverage, mutants,
+gatesim (the 12 runs on the synthesized and the final netlist), size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs,
+drc, ir, clocks, parasitics, electrical, slack, corners, sdc, constrained,
+exceptions, power, goals and record passed; frozen, antenna, rebuilt,
+levels and faults had nothing to judge (the configuration has no sections
+for them), and lock has nothing to compare in a clone outside the project's
+tree. The own checks on its final netlist: scripts/check_clock (347.9 ps,
+port registers 300.5 ps to 314.7 ps), scripts/check_coef_hold (+73.7 ps
+at SS, +8.0 ps at FF), scripts/check_scan (32 chains, 9,707 flops, longest
+306), scripts/check_four_state and scripts/check_vt (5.84%) pass, and
+`make check-cases` showed each own check failing on its bad input in
+tests/cases. In the project tree on the same build folder, `signoff run
+signoff/dpd_adapter.toml --release` ended in SIGNOFF PASS (29 passed, lock
+and record among them, nothing open), after a `--record` run wrote
+runs/signoff.csv.
 
-Earlier clean runs of `make signoff` did not pass: of commit a4a19f2
-(no ECO, stopped at check_clock), of 027a638 (setup -6.1 ps at SS, stopped
-at a stale record; runs/sixth_pass.rst) and of 5543df8 (setup -2.64 ps,
-runs/seventh_pass.rst), since the detailed router lays other wires from
-run to run and the net ECO judged its sizing on the old wires; the net
-ECO now adds useful skew at the capturing register and repairs again on
-the extracted new wires.
+Open, and weak points of the signed run (runs/ninth_pass.rst,
+runs/closure_analysis.rst):
 
-`make ci` (.ci/run) passed from a fresh clone of commit 06fce2c with an
-empty HOME in 8.7 minutes on this machine.
-
-A routing ECO that routes every signal net again also exists (`make eco`:
-flow/scripts/eco.tcl, then flow/scripts/eco_route.tcl), but on the fifth
-pass its GDS read setup -75.3 ps and hold -28.5 ps against -60.3 ps and
--14.7 ps without it (runs/fifth_pass.rst), so it is not in the signed flow.
-A tree of super-low-threshold cells with stronger clock gates reached
-318.8 ps at the tree stage, but its route was not completed
-(runs/sixth_pass.rst); the committed tree meets the cap after the threshold
-ECO.
-
-Weak points, not failures of the signed run: hold at FF passes by 0.02
-ps (scan_in[5] to u_capture/fb_pack[1][29]/SI, a scan-input port path) and
-setup at SS by 5.0 ps; the net ECO's first pass lost 4.6 ps of its
-estimate when the two registers' shared clock leaf was routed again,
-which moved the other registers on it, and a second pass was needed in
-both runs of it; the net ECO's steps judge each change on the wires before
-it, so their figures hold only after extraction; and the detailed router's
-wires differ from run to run at a fixed thread count (setup -58.7 ps,
--59.3 ps, -61.8 ps and -57.9 ps before the threshold ECO in four clean
-runs), so a figure of one run does not carry to the next
-(runs/eighth_pass.rst).
+- The placement, tree and global-route estimates are not calibrated to
+  sign-off's extraction. Global route read -30.5 ps and the routed database
+  -61.7 ps before the ECOs, which make up the difference; per-layer scales
+  did not predict the worst endpoint, so none was adopted.
+- The clk_core tree reaches 363.5 ps at its stage and meets the 350 ps cap
+  only after the threshold ECO (347.9 ps routed).
+- No setup path class was fixed at its cause. The worst class, the lane
+  multiplier stages behind the window's tap select, closes by useful skew
+  and sizing in the net ECO.
+- The largest class of hold buffers, 4,011 of 7,000 in front of SRAM
+  inputs, remains.
+- The detailed router's wires differ between runs of an identical input
+  (setup -57.9 ps to -61.8 ps before the threshold ECO in five clean runs),
+  so the implementation keeps guard bands of +10 ps of setup at SS and +3
+  ps of hold at FF (doc/plan.rst). Detailed routing peaks at about 41 GB,
+  so one route runs at a time on this machine.
+- Hold of the coefficient writes at FF has 8.0 ps over the actuators'
+  requirement, which rests on an assumed actuator flop and on the
+  actuators' latency at FF scaled from this block's tree.
+- The net ECO's first pass loses its estimate when skew buffers' leaf nets
+  are routed again, so it needs further passes (three, 82 minutes, in the
+  ninth pass).
 
 The design is larger than planned (about 100,000 cells against about
 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
 half-sample feedback misalignment at the workload's bandwidth
 (doc/convergence.rst). The design is flat, so the requirement for flat timing
-across a hierarchy does not apply. `make signoff` writes the hand-off views
-(GDS, LEF, DEF, netlist, SPEF, the SDC of both modes, and Liberty at the
-slow, typical and fast corners, one session a corner) under build/, which is
-not committed.
+across a hierarchy does not apply. The Liberty views at SS and FF rest on
+the SRAM's typical-only view, so their figures are estimates. Earlier
+passes and their misses are in runs/runs.rst and the records beside it.
+
+`make ci` (.ci/run) passed from a fresh clone of commit f4747a8 with an
+empty HOME in 11.9 minutes on this machine, and from one of 9f05dcb before
+the ninth pass.
 
 ## Use
 
@@ -127,16 +130,29 @@ not committed.
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
-| `make final` | clock tree, routing, the threshold ECO, the net ECO, and the final database, netlist, SPEF and GDS (FINAL_SOURCE=build/flow/13_vt_eco.odb takes the threshold ECO's database instead, build/flow/12_route.odb the route stage's, build/flow/14_eco_route.odb the rerouting ECO's) |
+| `make final` | clock tree, routing, the threshold ECO, the net ECO, and the final database, netlist, SPEF and GDS (FINAL_SOURCE=build/flow/13_vt_eco.odb takes the threshold ECO's database instead, build/flow/12_route.odb the route stage's) |
 | `make vt_eco` | the threshold ECO alone on the routed database (flow/scripts/vt_eco.tcl, flow/scripts/vt_steps.tcl, extraction in flow/scripts/extract.tcl) |
 | `make net_eco` | the net ECO alone on the threshold ECO's database (flow/scripts/net_eco.tcl, flow/scripts/net_steps.tcl): slew buffers, useful-skew clock buffers and setup sizing in fill sites, routing of the changed nets only, extraction, further passes while setup is below 1 ps, then a hold step |
-| `make eco` | the rerouting ECO, not in the signed flow: extraction of the routed database, the clock-tree step, slew, setup and hold repair (flow/scripts/eco.tcl, flow/scripts/clock_balance.tcl), then global and detailed routing of every signal net in a session of its own (flow/scripts/eco_route.tcl) |
 | `make picture-clock`, `make picture-final` | the clock tree picture (runs/clock_tree.png) and the routed layout picture (runs/layout.png) |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout and the views, then the whole `signoff` run and the project's own checks, stopping at the first failure (SIGNOFF_FLAGS=--record writes runs/signoff.csv) |
+| `make views` | the hand-off folder build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes and the kit set-up script (doc/integration.rst) |
+| `make readback` | reads the hand-off folder back as the chip top would (not in CI; runs/handoff_views.rst) |
+| `make signoff` | every stage from a clean checkout and the views, then the whole `signoff` run and the project's own checks (check_clock, check_coef_hold, check_scan, check_four_state, check_vt, each first shown to fail on its bad input), stopping at the first failure (SIGNOFF_FLAGS=--record writes runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases |
 
 build/ may be a link to a folder under /var/cache; nothing in it is committed.
+
+The commands above were tried in a fresh clone of commit f4747a8 with an
+empty build folder: `python3 model/gen_vectors.py` rewrote tests/cases
+unchanged and `make detail_place FLOW_THREADS=4` ran in 12 min 22 s and
+returned 0. `make signoff`, which runs `make final`, `make vt_eco`,
+`make net_eco` and `make views`, is the ninth pass's clean run of commit
+9f05dcb; `make views readback` ran on the ninth pass's final folder with
+the current scripts (runs/handoff_views.rst); `make ci` is the CI line
+above. `make picture-clock` and `make picture-final` were only checked
+with `make -n`; runs/layout.png was drawn by picture-final's KLayout script
+on the ninth pass's GDS. The synthesis settings hold the checkout's
+absolute RTL paths, so a checkout at another path runs synthesis and every
+later stage again even where a build folder holds their results.
 
 ## Tools
 
@@ -157,5 +173,5 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy and pytest.
 | flow/ | kit set-up, synthesis settings and the project's Tcl stages |
 | scripts/ | the own checks |
 | signoff/ | the sign-off configuration, the specification's limits and open items |
-| doc/ | the specification, interface and review table |
+| doc/ | the specification, interface, review table and integration notes |
 | runs/ | the runs table, run records and pictures |
