@@ -12,7 +12,7 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 ![routed layout](runs/layout.png)
 
-**Release 1.0** is the commit titled "Release 1.0", whose figures come from the ninth
+**Release 1.0** is commit e721c35 (tag v1.0), whose figures come from the ninth
 pass: `make signoff FLOW_THREADS=10` run as one invocation in a fresh clone
 of commit 9f05dcb with an empty build folder, which ended in **SIGNOFF PASS**
 with every own check passing (runs/ninth_pass.rst). Later commits up to the
