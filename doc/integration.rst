@@ -93,9 +93,10 @@ clk_sample  west, y 96.080 um    491.52 MHz   2034.505 ps  stock tree builder
 clk_sample is asynchronous to clk_core. It clocks only the write side of the
 capture FIFO, its synchronizers, the sample-domain reset and cap_ready. The
 clk_core tree has its root at the centre of the band between the macro rows.
-It puts every register seven stages below an entry buffer beside the pin, and
-each SRAM clock pin about one stage ahead of the registers around it
-("dpd_adapter specification", section "Clock tree").
+It puts every register seven stages below an entry buffer beside the pin.
+Each SRAM clock pin arrives 16 to 43 ps after the registers that drive the
+SRAM's inputs, which the block's hold buffers cover ("dpd_adapter
+specification", section "Clock tree").
 
 The port budgets count from the mean clock arrival at the block's registers
 ("dpd_adapter specification", section "Port budgets"). The Liberty views carry

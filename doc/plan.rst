@@ -961,9 +961,17 @@ median arrival.
 A clock gate takes the place of the buffer at its level, is moved to the
 centre of its registers and drives one buffer beside it. The window's term gate
 hangs directly on the window gate. Each SRAM clock pin has a buffer beside it,
-fed from a buffer at the mouth of its pair's channel, so the SRAM is clocked
-about one stage ahead of the registers around it. This eases its 50 ps hold
-time. clk_sample, with about 540 registers in the capture unit, takes the stock
+fed from a buffer at the mouth of its pair's channel, with the feed on the
+tree's level 3. The aim was to clock the SRAM ahead of the registers that
+drive its inputs and so ease its 50 ps hold time. It does not: those
+registers (addr_q, wdata_q and the enables) sit below the pair's input gate,
+and on the ninth pass's final database with its SPEF the SRAM clock pins
+arrive 16 to 39 ps after them at FF and 20 to 43 ps after them at SS (the
+worst hold path to wd_in[7] and addr_in[2] of each pair's low macro, read by
+OpenSTA with the func.sdc derates). That lateness plus the 50 ps hold time is
+why the SRAM inputs take the largest class of hold buffers (runs/
+closure_analysis.rst, hold buffers by class; runs/tenth_pass.rst). clk_sample,
+with about 540 registers in the capture unit, takes the stock
 tree builder.
 
 The latest arrival at any clk_core register or SRAM clock pin at the slow
@@ -972,8 +980,11 @@ coefficient ports may not arrive before 300 ps, which narrows the gap to the
 actuators' 350 ps; the output paths pay the rest (see "Coefficient hold at
 the actuators"). Delay buffers, where the tree arrives
 early, go on the trunk between the entry and the root, never on branches.
-scripts/check_clock measures both figures. The flops and the clock tree are
-built of LVT cells, and SLVT cells may not exceed 28% of all cells.
+scripts/check_clock measures both figures. The flops and the clock tree's
+buffers are built of LVT cells; the clock gates enter the tree as the RTL's
+RVT ICGx1, which the threshold ECO may step (runs/tenth_pass.rst tried LVT
+gates at the tree stage). SLVT cells may not exceed 28% of
+all cells.
 
 Routed, the tree arrives about 20 ps later than its estimate at the tree
 stage (384.7 ps against 363.5 ps at SS), so the routed database goes through

@@ -42,4 +42,13 @@ pass9      2076d38  global route      -30.5      n/a          +5.2 fast    0    
 pass9      2076d38  threshold ECO     -20.4      n/a          +2.1 fast    n/a       n/a    n/a           ninth_pass.rst
 pass9      2076d38  net ECO (3 pass)  +11.39     n/a          +6.03 fast   n/a       n/a    n/a           ninth_pass.rst
 pass9      2076d38  sign-off (clean)  +11.4      0.0          +6.0 FF      0         0      15,436        ninth_pass.rst
+pass10     a883784  clock tree        -2.16      -0.006       +7.65 fast   n/a       n/a    n/a           tenth_pass.rst
+pass10     a883784  global route      -25.4      n/a          +9.0 fast    0         n/a    n/a           tenth_pass.rst
+pass10     a883784  threshold ECO     -22.7      n/a          +5.0 fast    n/a       n/a    n/a           tenth_pass.rst
+pass10     a883784  net ECO (3 pass)  +13.14     n/a          +6.03 fast   n/a       n/a    n/a           tenth_pass.rst
+pass10     a883784  sign-off (clean)  +13.1      0.0          +6.0 FF      0         0      15,334        tenth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
+
+pass10 ended in SIGNOFF PASS but failed the own check scripts/check_clock
+(350.1 ps against the 350 ps cap), so it is not signed and its commit stays
+off main (runs/tenth_pass.rst).

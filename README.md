@@ -99,7 +99,18 @@ runs/closure_analysis.rst):
   multiplier stages behind the window's tap select, closes by useful skew
   and sizing in the net ECO.
 - The largest class of hold buffers, 4,011 of 7,000 in front of SRAM
-  inputs, remains.
+  inputs, remains. Its cause is measured: the SRAM clock pins arrive 16 to
+  39 ps at FF (20 to 43 ps at SS) after the registers that drive the SRAM's
+  inputs, on top of the SRAM's 50 ps hold time (runs/tenth_pass.rst).
+- A tenth pass (runs/tenth_pass.rst; commit a883784 on the branch
+  closure10, not merged) registered the lanes' load value a cycle ahead in
+  dpd_update, with no cycle moved, and gave the tree LVT clock gates. From a
+  fresh clone with an empty build folder it met the cap at the tree stage
+  (346.0 ps) and routed (328.7 ps before the ECOs), cut the hold buffers to
+  5,725 and ended sign-off in SIGNOFF PASS with +13.1 ps of setup and +6.0
+  ps of hold at FF, but scripts/check_clock failed: a net ECO skew buffer,
+  kept at 343.4 ps on its estimate, routed at 350.1 ps. So the ninth pass's
+  flow stays the signed one.
 - The detailed router's wires differ between runs of an identical input
   (setup -57.9 ps to -61.8 ps before the threshold ECO in five clean runs),
   so the implementation keeps guard bands of +10 ps of setup at SS and +3
