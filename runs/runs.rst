@@ -47,8 +47,18 @@ pass10     a883784  global route      -25.4      n/a          +9.0 fast    0    
 pass10     a883784  threshold ECO     -22.7      n/a          +5.0 fast    n/a       n/a    n/a           tenth_pass.rst
 pass10     a883784  net ECO (3 pass)  +13.14     n/a          +6.03 fast   n/a       n/a    n/a           tenth_pass.rst
 pass10     a883784  sign-off (clean)  +13.1      0.0          +6.0 FF      0         0      15,334        tenth_pass.rst
+pass11     55fd414  clock tree        -2.31      -0.008       -3.40 fast   n/a       n/a    n/a           eleventh_pass.rst
+pass11     55fd414  global route      -23.2      -5.67        +9.8 fast    0         n/a    n/a           eleventh_pass.rst
+pass11     55fd414  threshold ECO     -13.6      n/a          -0.4 fast    n/a       n/a    n/a           eleventh_pass.rst
+pass11     55fd414  net ECO (2 pass)  +13.02     n/a          +6.01 fast   n/a       n/a    n/a           eleventh_pass.rst
+pass11     55fd414  sign-off (clean)  +13.0      0.0          +6.0 FF      0         0      15,326        eleventh_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
 
 pass10 ended in SIGNOFF PASS but failed the own check scripts/check_clock
 (350.1 ps against the 350 ps cap), so it is not signed and its commit stays
 off main (runs/tenth_pass.rst).
+
+pass11 ended in SIGNOFF FAIL on one pin over its capacitance limit
+(u_sequencer/_4231_, 23.76 fF against 23.04 fF); its own checks, run alone,
+passed, check_clock at 344.0 ps. Its commit is kept as
+runs/eleventh_pass.patch and is not merged (runs/eleventh_pass.rst).

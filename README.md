@@ -101,16 +101,29 @@ runs/closure_analysis.rst):
 - The largest class of hold buffers, 4,011 of 7,000 in front of SRAM
   inputs, remains. Its cause is measured: the SRAM clock pins arrive 16 to
   39 ps at FF (20 to 43 ps at SS) after the registers that drive the SRAM's
-  inputs, on top of the SRAM's 50 ps hold time (runs/tenth_pass.rst).
-- A tenth pass (runs/tenth_pass.rst; commit a883784 on the branch
-  closure10, not merged) registered the lanes' load value a cycle ahead in
-  dpd_update, with no cycle moved, and gave the tree LVT clock gates. From a
-  fresh clone with an empty build folder it met the cap at the tree stage
-  (346.0 ps) and routed (328.7 ps before the ECOs), cut the hold buffers to
-  5,725 and ended sign-off in SIGNOFF PASS with +13.1 ps of setup and +6.0
-  ps of hold at FF, but scripts/check_clock failed: a net ECO skew buffer,
-  kept at 343.4 ps on its estimate, routed at 350.1 ps. So the ninth pass's
-  flow stays the signed one.
+  inputs, on top of the SRAM's 50 ps hold time (runs/tenth_pass.rst). At
+  the tree stage no hold buffer serves an SRAM input; a tree with the SRAM
+  feeds on a branch of their own clocked the SRAM 36 to 104 ps ahead of its
+  input registers there, and was not taken past that stage
+  (runs/eleventh_pass.rst).
+- A tenth pass (runs/tenth_pass.rst) registered the lanes' load value a
+  cycle ahead in dpd_update, with no cycle moved, and gave the tree LVT
+  clock gates; it ended sign-off in SIGNOFF PASS but failed
+  scripts/check_clock (350.1 ps), through a net ECO skew buffer judged
+  before its net was routed. Its branch was lost with the machine.
+- An eleventh pass (runs/eleventh_pass.rst; commit 55fd414, kept as
+  runs/eleventh_pass.patch, not merged) wrote those two fixes again and
+  added the threshold ECO's clock trim at the net ECO's end. From a fresh
+  clone with an empty build folder it met the cap (scripts/check_clock
+  344.0 ps) and every own check passed, run alone, but sign-off ended in
+  SIGNOFF FAIL on electrical: one pin, u_sequencer/_4231_ driving
+  ref_addr[2], at 23.76 fF against its 23.04 fF limit. The ECO stages judge
+  slew and not capacitance. So the ninth pass's flow stays the signed one.
+- The global-route estimate's error (-23.2 ps against -92.9 ps routed in
+  the eleventh pass) does not come from the layer values, which equal or
+  exceed the extraction's; it comes from the routed clock (5 to 36 ps
+  earlier than estimated, unevenly) and a few long data nets
+  (runs/eleventh_pass.rst).
 - The detailed router's wires differ between runs of an identical input
   (setup -57.9 ps to -61.8 ps before the threshold ECO in five clean runs),
   so the implementation keeps guard bands of +10 ps of setup at SS and +3
@@ -163,7 +176,9 @@ above. `make picture-clock` and `make picture-final` were only checked
 with `make -n`; runs/layout.png was drawn by picture-final's KLayout script
 on the ninth pass's GDS. The synthesis settings hold the checkout's
 absolute RTL paths, so a checkout at another path runs synthesis and every
-later stage again even where a build folder holds their results.
+later stage again even where a build folder holds their results (the
+eleventh pass's flow, not merged, makes the synthesis hash path-free, but
+the netlist's source attributes still carry the path).
 
 ## Tools
 
@@ -182,7 +197,7 @@ Yosys, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy and pytest.
 | tests/ | vectors (tests/cases) and the harnesses of the own checks |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | kit set-up, synthesis settings and the project's Tcl stages |
-| scripts/ | the own checks |
+| scripts/ | the own checks; scripts/compare_stages, which compares two build folders stage by stage (by DEF where the databases' bytes differ); scripts/study/, scripts run by hand for the records in runs/ |
 | signoff/ | the sign-off configuration, the specification's limits and open items |
 | doc/ | the specification, interface, review table and integration notes |
 | runs/ | the runs table, run records and pictures |
