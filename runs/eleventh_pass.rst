@@ -151,17 +151,17 @@ total capacitance and the sum of its resistors from the SPEF; a least-
 squares fit over all nets gives the extraction's value for each layer and
 cut (residual 0.37 fF on a mean of 0.89 fF a net, and 0.8 ohm on 302 ohm):
 
-=====  =====================  =====================  ==========
-layer  R estimate / extracted C estimate / extracted routed
-       (ohm/um)               (fF/um)                length (um)
-=====  =====================  =====================  ==========
-M2     46.2 / 29.7            0.185 / 0.161          138,885
-M3     36.3 / 31.3            0.154 / 0.158          236,573
-M4     20.3 / 18.0            0.189 / 0.185          159,781
-M5     19.3 / 19.0            0.172 / 0.170           55,668
-M6     11.9 / 11.9            0.176 / 0.158           28,448
-M7     12.5 / 12.5            0.147 / 0.178            5,432
-=====  =====================  =====================  ==========
+=====  ======================  ======================  ===========
+layer  R estimate / extracted  C estimate / extracted  routed
+       (ohm/um)                (fF/um)                 length (um)
+=====  ======================  ======================  ===========
+M2     46.2 / 29.7             0.185 / 0.161           138,885
+M3     36.3 / 31.3             0.154 / 0.158           236,573
+M4     20.3 / 18.0             0.189 / 0.185           159,781
+M5     19.3 / 19.0             0.172 / 0.170            55,668
+M6     11.9 / 11.9             0.176 / 0.158            28,448
+M7     12.5 / 12.5             0.147 / 0.178             5,432
+=====  ======================  ======================  ===========
 
 The cuts agree within 0.4 ohm (V1 to V3 17.2 against 17.5 to 17.8 ohm,
 V4 and V5 11.8 against 12.2, V6 8.2 against 8.6). So the estimate's layer
