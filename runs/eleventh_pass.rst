@@ -264,7 +264,10 @@ The sign-off run in the same invocation: "SIGNOFF FAIL dpd_adapter (not
 signed off): 27 passed; failed: electrical; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults". The own checks, which make did not reach,
 were run alone with make's arguments (flow/backend.mk) on the same final
-database. The figures, with the tenth pass beside them:
+database: check_clock, check_coef_hold, check_vt, check_scan and
+check_four_state; check-cases, which shows each failing on its bad input,
+was not run for this pass (its cases and the checks are unchanged from the
+ninth pass). The figures, with the tenth pass beside them:
 
 =============================  ====================  ====================  ==========
 figure (sign-off, own checks)  eleventh pass         tenth pass            band

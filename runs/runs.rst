@@ -59,6 +59,6 @@ pass10 ended in SIGNOFF PASS but failed the own check scripts/check_clock
 off main (runs/tenth_pass.rst).
 
 pass11 ended in SIGNOFF FAIL on one pin over its capacitance limit
-(u_sequencer/_4231_, 23.76 fF against 23.04 fF); its own checks, run alone,
+(u_sequencer/_4231_, 23.76 fF against 23.04 fF); its five own checks, run alone,
 passed, check_clock at 344.0 ps. Its commit is kept as
 runs/eleventh_pass.patch and is not merged (runs/eleventh_pass.rst).

@@ -115,7 +115,8 @@ runs/closure_analysis.rst):
   runs/eleventh_pass.patch, not merged) wrote those two fixes again and
   added the threshold ECO's clock trim at the net ECO's end. From a fresh
   clone with an empty build folder it met the cap (scripts/check_clock
-  344.0 ps) and every own check passed, run alone, but sign-off ended in
+  344.0 ps) and the five own checks passed, run alone (not check-cases),
+  but sign-off ended in
   SIGNOFF FAIL on electrical: one pin, u_sequencer/_4231_ driving
   ref_addr[2], at 23.76 fF against its 23.04 fF limit. The ECO stages judge
   slew and not capacitance. So the ninth pass's flow stays the signed one.
