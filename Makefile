@@ -41,10 +41,11 @@ all: detail_place
 # =============================================================
 # A stage reruns only when the content of its inputs or the value of its
 # settings changes: its hash file is rewritten only then, and make
-# compares the stage's output with the hash file's date.
+# compares the stage's output with the hash file's date. Paths are kept
+# relative to the checkout, so that a build folder serves any clone.
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sed 's|$(CURDIR)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -246,7 +246,7 @@ the south edge. The reset synchronizer flops are left out of the chains.
 
 scan_en and scan_mode are both 0 in functional mode and both 1 in shift mode,
 where the tester runs both clocks at 100 MHz. scan_en selects the scan input of
-every flop and opens every clock gate (SE of the ICGx1 cells), and scan_mode
+every flop and opens every clock gate (SE of the ICG cells), and scan_mode
 holds both domains out of reset. No chain crosses between the clocks, so the
 tester needs no phase relation between them. constraints/shift.sdc gives every
 scan and interface port 3 ns outside the block, with 60 ps of setup and 8 ps

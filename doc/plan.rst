@@ -44,6 +44,15 @@ rtl/dpd_sequencer.v         ``entry_kind`` keeps its binary code
                             registers that have no partner. Synthesis had
                             recoded ``entry_kind`` one-hot and renumbered
                             the trimmed delay lines from 0.
+rtl/dpd_update.v            The lanes' 40-bit load value is a register
+                            (``select_load_re``/``select_load_im``),
+                            selected a cycle ahead by ``load_source_d2`` over
+                            the next values of its source registers, so no
+                            cycle moves; ``load_source_d3`` is gone. Sign-off
+                            setup report at SS of the eighth pass, worst
+                            path: ``u_update/load_source_d3[1]`` through the
+                            40-bit load select to
+                            ``g_lane[0].u_lane/acc_im[37]``.
 ==========================  ==================================================
 
 
@@ -683,7 +692,7 @@ and chains 2 to 31 on clk_core. The RTL ties scan_out to 0 and the flow
 stitches the chains. The ASAP7 scan flop (SDFH) has only a QN output, so the
 chains invert.
 
-The clock gates are ICGx1 cells behind dpd_clock_gate, with SE on scan_en, so
+The clock gates are ICG cells behind dpd_clock_gate, with SE on scan_en, so
 every gated clock runs during shift. The gated groups are the lanes, the basis
 generator, the operand window and the input registers of each memory pair.
 
@@ -981,9 +990,11 @@ actuators' 350 ps; the output paths pay the rest (see "Coefficient hold at
 the actuators"). Delay buffers, where the tree arrives
 early, go on the trunk between the entry and the root, never on branches.
 scripts/check_clock measures both figures. The flops and the clock tree's
-buffers are built of LVT cells; the clock gates enter the tree as the RTL's
-RVT ICGx1, which the threshold ECO may step (runs/tenth_pass.rst tried LVT
-gates at the tree stage). SLVT cells may not exceed 28% of
+buffers are built of LVT cells, and so are the clock gates: the tree stage
+swaps each of the RTL's RVT ICGx1 for the LVT ICGx1, or for the LVT ICGx2
+where the gate drives another gate (flow/scripts/clock_tree.tcl). The window
+taps sit behind two gates in series, and with RVT gates they arrived last,
+beyond the cap (runs/tenth_pass.rst). SLVT cells may not exceed 28% of
 all cells.
 
 Routed, the tree arrives about 20 ps later than its estimate at the tree
@@ -1019,7 +1030,11 @@ resized cells take fill sites in their own row, so no other cell moves, and
 only the nets of the changed cells lose their wires and are routed again.
 The new wires are then extracted. Since each change is judged on the wires
 before it, a further pass repairs on the new parasitics while setup is below
-10 ps or hold below 6 ps, up to four passes. Last, the cells of paths short
+10 ps or hold below 6 ps, up to four passes. A skew buffer's clock arrival
+is judged before its net is routed: in the tenth pass one kept at 343.4 ps
+arrived at 350.1 ps routed (runs/tenth_pass.rst). So, on the last
+extraction, the tree cells above registers later than 345 ps take a faster
+flavour, as in the threshold ECO's clock trim. Last, the cells of paths short
 of hold go slower, with any driver that a slower flavour would put over the
 slew limit held at its flavour (runs/seventh_pass.rst, runs/eighth_pass.rst).
 

@@ -78,8 +78,9 @@ vt_eco: $(BUILD)/13_vt_eco.odb
 # stays. The slew and hold buffers are of the slowest flavour. After
 # routing the new wires are extracted; while setup is below
 # FLOW_NET_SETUP_TARGET or hold below FLOW_NET_HOLD_TARGET a further
-# pass repairs on them, up to FLOW_NET_PASSES; then cells of paths short
-# of hold go slower, as in the threshold ECO. The targets are the
+# pass repairs on them, up to FLOW_NET_PASSES; then the tree cells above
+# registers later than FLOW_VT_CLOCK_CAP on the routed wires go faster,
+# and cells of paths short of hold go slower, as in the threshold ECO. The targets are the
 # implementation's guard bands over the specification's limits
 # (doc/plan.rst): 10 ps of setup at SS, and at FF 3 ps of hold on
 # sign-off's extraction, which read that corner's worst hold path up to
@@ -96,7 +97,7 @@ export FLOW_NET_PASSES       ?= 4
 export FLOW_NET_HOLD_GUARD   ?= 5
 export FLOW_NET_SPEF          = $(BUILD)/14_net_eco_input.spef
 
-$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_HOLD_BUFFER) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_HOLD_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
+$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_HOLD_BUFFER) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_HOLD_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_VT_CLOCK_FLOOR) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
 net_eco: $(BUILD)/14_net_eco.odb
 
 # =============================================================

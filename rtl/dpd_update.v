@@ -347,50 +347,24 @@ module dpd_update #(
 
     // The lanes take the load value with their product, three cycles
     // after the load. The solve's entry is held from its load cycle, and
-    // z stays unchanged from an inversion load to its product.
+    // z stays unchanged from an inversion load to its product. The load
+    // value is registered here (select_load_re/im, below the round
+    // stage): it is selected a cycle ahead, by load_source_d2 over the
+    // next values of its source registers, so the lanes read it from a
+    // flop in the same cycle as before.
     reg  [1:0]  load_source_d1;
     reg  [1:0]  load_source_d2;
-    reg  [1:0]  load_source_d3;
     reg  [21:0] load_entry_re;
     reg  [21:0] load_entry_im;
 
     always @(posedge clk) begin
         load_source_d1 <= load_source;
         load_source_d2 <= load_source_d1;
-        load_source_d3 <= load_source_d2;
         if (entry_wide) begin
             load_entry_re <= wide_re;
             load_entry_im <= wide_im;
         end
     end
-
-    // (z << 13) + 4095 starts the negated model sum, so the accumulator
-    // ends as z - round(Sy) in its upper bits.
-    wire [15:0] load_target_re = (load_source_d3 == 2'd2) ? target_next[15:0]  : target_now[15:0];
-    wire [15:0] load_target_im = (load_source_d3 == 2'd2) ? target_next[31:16] : target_now[31:16];
-
-    reg  [39:0] select_load_re;
-    reg  [39:0] select_load_im;
-
-    always @(*) begin
-        case (load_source_d3)
-            2'd0: begin
-                select_load_re = 40'd0;
-                select_load_im = 40'd0;
-            end
-            2'd1: begin
-                select_load_re = {{5{load_entry_re[21]}}, load_entry_re, 13'd0};
-                select_load_im = {{5{load_entry_im[21]}}, load_entry_im, 13'd0};
-            end
-            default: begin
-                select_load_re = {{11{load_target_re[15]}}, load_target_re, 13'd4095};
-                select_load_im = {{11{load_target_im[15]}}, load_target_im, 13'd4095};
-            end
-        endcase
-    end
-
-    assign lane_load_re = select_load_re;
-    assign lane_load_im = select_load_im;
 
     // ---------------------------------------------------------------
     // Divider: floor(2^(q+18) / d) with d normalized to bit 35
@@ -783,6 +757,39 @@ module dpd_update #(
             target_now <= target_next;
         end
     end
+
+    // Lane load value, one cycle ahead of its use: the next values of
+    // the entry and target registers, selected by load_source_d2.
+    // (z << 13) + 4095 starts the negated model sum, so the accumulator
+    // ends as z - round(Sy) in its upper bits.
+    wire [21:0] load_entry_re_next = entry_wide ? wide_re : load_entry_re;
+    wire [21:0] load_entry_im_next = entry_wide ? wide_im : load_entry_im;
+    wire [31:0] target_next_next   = (stage_op[4] == OP_Z) ? {rounded_im[15:0], rounded_re[15:0]} : target_next;
+    wire [31:0] target_now_next    = z_swap ? target_next : target_now;
+    wire [31:0] load_target_next   = (load_source_d2 == 2'd2) ? target_next_next : target_now_next;
+
+    reg  [39:0] select_load_re;
+    reg  [39:0] select_load_im;
+
+    always @(posedge clk) begin
+        case (load_source_d2)
+            2'd0: begin
+                select_load_re <= 40'd0;
+                select_load_im <= 40'd0;
+            end
+            2'd1: begin
+                select_load_re <= {{5{load_entry_re_next[21]}}, load_entry_re_next, 13'd0};
+                select_load_im <= {{5{load_entry_im_next[21]}}, load_entry_im_next, 13'd0};
+            end
+            default: begin
+                select_load_re <= {{11{load_target_next[15]}}, load_target_next[15:0], 13'd4095};
+                select_load_im <= {{11{load_target_next[31]}}, load_target_next[31:16], 13'd4095};
+            end
+        endcase
+    end
+
+    assign lane_load_re = select_load_re;
+    assign lane_load_im = select_load_im;
 
     assign sample_t = t_value;
     assign basis_x  = basis_input;

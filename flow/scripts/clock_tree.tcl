@@ -273,6 +273,41 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock_tree: [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAM clock pins on clk_core"
 
+# Every clock gate takes the LVT cell, ICGx2 where it drives another
+# gate: synthesis gives the RVT ICGx1, and the registers behind two of
+# those in series arrived last, beyond the insertion cap.
+proc drives_gate {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc all_gates {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend found $inst {*}[all_gates [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $found
+}
+set swapped 0
+foreach gate [all_gates $clock_net] {
+    set name [expr {[drives_gate $gate] ? "ICGx2_ASAP7_75t_L" : "ICGx1_ASAP7_75t_L"}]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "clock_tree: no cell $name"
+    }
+    if {[[$gate getMaster] getName] ne $name} {
+        $gate swapMaster $master
+        incr swapped
+    }
+}
+puts "clock_tree: $swapped clock gates take the LVT cell"
+
 # Loads by level
 set upper_loads [dict create 0 $registers]
 

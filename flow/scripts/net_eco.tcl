@@ -13,6 +13,9 @@
 #          another size of their family and flavour where hold allows
 #   hold   each endpoint short of hold by less than FLOW_NET_HOLD_TARGET,
 #          ports included, gets a buffer in front of its pin
+# After the passes, tree cells above registers later than the clock cap
+# on the routed wires take a faster flavour, and cells of paths short of
+# hold a slower one.
 # A new or grown cell takes fill sites in its own row (net_steps.tcl),
 # no other cell moves, and only the nets of the changed cells lose their
 # wires. The global route is redone for those nets alone, and detailed
@@ -153,6 +156,22 @@ for {set pass 1} {$pass <= $::env(FLOW_NET_PASSES)} {incr pass} {
     }
     puts "net_eco: pass $pass leaves setup $setup ps and hold $hold ps, targets $::env(FLOW_NET_SETUP_TARGET) and $::env(FLOW_NET_HOLD_TARGET) ps"
 }
+
+# The skew step judges a new buffer's clock arrival before its net is
+# routed, and routed it can land beyond the cap. On the last extraction,
+# tree cells above registers later than FLOW_VT_CLOCK_CAP take a faster
+# flavour (the threshold ECO's clock trim, swaps that keep every wire);
+# the hold step below then repairs what that costs.
+set wire_entries [vt_wire_entries]
+set before [vt_snapshot]
+vt_clock_trim $::env(FLOW_VT_CLOCK_CAP) $::env(FLOW_VT_CLOCK_FLOOR) $port_pins 4
+summary clock
+if {[vt_wire_entries] != $wire_entries} {
+    error "net_eco: the clock trim changed the routed wires"
+}
+set handle [open $reports/net_eco_changes.rpt a]
+puts $handle "clock  flavour swaps after routing: [vt_changes $before]"
+close $handle
 
 # Cells of paths short of hold go slower (flavour swaps, which keep
 # every wire): a buffer that shortens a slow wire also shortens its
