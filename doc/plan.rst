@@ -1013,7 +1013,7 @@ ones, which are SLVT or RVT (runs/sixth_pass.rst).
 A net ECO (flow/scripts/net_eco.tcl) follows it, for the few misses that a
 flavour cannot close. Each net with a pin over the slew limit gets a buffer
 of the slowest flavour in front of its loads farther than 20 um from the
-driver, halfway to them. For each path short of setup by less than 3 ps, the
+driver, halfway to them. For each path with less than 13 ps of setup slack, the
 capturing register then gets its clock through a buffer of its own (useful
 skew): of six buffer cells, the one that leaves the most slack on both sides
 of the register, its own path and the paths that it launches, where its
@@ -1023,20 +1023,35 @@ and flavour, and the capturing register its faster flavour, where the path
 gains and hold keeps 5 ps. Each endpoint short of hold by less than 6 ps at
 SS or FF, port paths included, then gets a BUFx2 of the slowest flavour in
 front of its pin (for an output port, in front of the port's output buffer),
-where the endpoint keeps 13 ps of setup. The flavour swaps alone cannot help
+where the endpoint keeps 13 ps of setup. Last in each pass, each net whose
+driver's load is within 10% of the driver's capacitance limit or over it
+gets a buffer as the slew step gives one (its farther half of loads if none
+is farther than 20 um). Sign-off judges capacitance on every driver, and no
+step after routing judged it before the twelfth pass: in the eleventh pass
+one driver ended over its limit on the routed wires (u_sequencer/_4231_, an
+AOI21x1 on ref_addr[2], 23.76 fF against 23.04 fF; runs/eleventh_pass.rst).
+The step comes last since, until the next extraction, the driver's net keeps
+its old wire in the estimate: on the eleventh pass's final database the
+three buffers that it gives there (ref_addr[2], [0] and [6], each a single
+load at u_mem_ref's address register) took the estimated setup slack of
+those paths from 26.5, 30.3 and 36.1 ps to 2.1, 11.3 and 15.2 ps, and the
+setup step would act on that. The flavour swaps alone cannot help
 a path whose cells are already of the slowest flavour, as on the eighth
 pass's worst hold path (scan_in[5] to u_capture/fb_pack[1][29]/SI). New and
 resized cells take fill sites in their own row, so no other cell moves, and
 only the nets of the changed cells lose their wires and are routed again.
 The new wires are then extracted. Since each change is judged on the wires
 before it, a further pass repairs on the new parasitics while setup is below
-10 ps or hold below 6 ps, up to four passes. A skew buffer's clock arrival
+10 ps, hold below 6 ps, or a pin is over its slew or capacitance limit, up
+to four passes. A skew buffer's clock arrival
 is judged before its net is routed: in the tenth pass one kept at 343.4 ps
 arrived at 350.1 ps routed (runs/tenth_pass.rst). So, on the last
 extraction, the tree cells above registers later than 345 ps take a faster
 flavour, as in the threshold ECO's clock trim. Last, the cells of paths short
 of hold go slower, with any driver that a slower flavour would put over the
-slew limit held at its flavour (runs/seventh_pass.rst, runs/eighth_pass.rst).
+slew limit held at its flavour (runs/seventh_pass.rst, runs/eighth_pass.rst),
+and any cell of a net that a slower load would put over its driver's
+capacitance limit taken back to its flavour.
 
 Coefficient hold at the actuators
 =================================

@@ -68,16 +68,20 @@ vt_eco: $(BUILD)/13_vt_eco.odb
 # =============================================================
 # A scripted change of a few nets on the threshold ECO's database
 # (flow/scripts/net_eco.tcl): a buffer in front of the far loads of each
-# net over the slew limit; for paths short of setup by less than the
+# net over the slew limit, and of each net whose driver's load is within
+# FLOW_NET_CAP_MARGIN percent of the driver's capacitance limit or over it
+# (sign-off judges capacitance on every driver, and routed wires can put
+# a weak driver over its limit after the estimates passed it); for paths short of setup by less than the
 # margin, a buffer of its own on the capturing register's clock pin
 # (useful skew, of the size among FLOW_NET_SKEW_CELLS that leaves most
 # slack on both sides of the register) and another size for the path's
 # cells, where hold keeps 5 ps, and a buffer in front of each endpoint
 # short of hold, ports included. New and resized cells take fill sites in
 # their own row; only their nets are routed again, every other wire
-# stays. The slew and hold buffers are of the slowest flavour. After
-# routing the new wires are extracted; while setup is below
-# FLOW_NET_SETUP_TARGET or hold below FLOW_NET_HOLD_TARGET a further
+# stays. The slew, capacitance and hold buffers are of the slowest flavour.
+# After routing the new wires are extracted; while setup is below
+# FLOW_NET_SETUP_TARGET, hold below FLOW_NET_HOLD_TARGET, or a pin is
+# over its slew or capacitance limit, a further
 # pass repairs on them, up to FLOW_NET_PASSES; then the tree cells above
 # registers later than FLOW_VT_CLOCK_CAP on the routed wires go faster,
 # and cells of paths short of hold go slower, as in the threshold ECO. The targets are the
@@ -85,9 +89,10 @@ vt_eco: $(BUILD)/13_vt_eco.odb
 # (doc/plan.rst): 10 ps of setup at SS, and at FF 3 ps of hold on
 # sign-off's extraction, which read that corner's worst hold path up to
 # 2.7 ps below this flow's in the eighth pass.
-export FLOW_NET_REPAIRS      ?= slew skew setup hold
+export FLOW_NET_REPAIRS      ?= slew skew setup hold capacitance
 export FLOW_NET_BUFFER       ?= BUFx4f_ASAP7_75t_R
 export FLOW_NET_NEAR         ?= 20
+export FLOW_NET_CAP_MARGIN   ?= 10
 export FLOW_NET_SKEW_CELLS   ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export FLOW_NET_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
 export FLOW_NET_SETUP_MARGIN ?= 13
@@ -97,7 +102,7 @@ export FLOW_NET_PASSES       ?= 4
 export FLOW_NET_HOLD_GUARD   ?= 5
 export FLOW_NET_SPEF          = $(BUILD)/14_net_eco_input.spef
 
-$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_HOLD_BUFFER) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_HOLD_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_VT_CLOCK_FLOOR) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
+$(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $(FLOW_NET_REPAIRS) $(FLOW_NET_BUFFER) $(FLOW_NET_NEAR) $(FLOW_NET_CAP_MARGIN) $(FLOW_NET_SKEW_CELLS) $(FLOW_NET_HOLD_BUFFER) $(FLOW_NET_SETUP_MARGIN) $(FLOW_NET_SETUP_TARGET) $(FLOW_NET_HOLD_TARGET) $(FLOW_NET_PASSES) $(FLOW_NET_HOLD_GUARD) $(FLOW_VT_CLOCK_CAP) $(FLOW_VT_CLOCK_FLOOR) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl))
 net_eco: $(BUILD)/14_net_eco.odb
 
 # =============================================================

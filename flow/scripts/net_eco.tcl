@@ -13,6 +13,11 @@
 #          another size of their family and flavour where hold allows
 #   hold   each endpoint short of hold by less than FLOW_NET_HOLD_TARGET,
 #          ports included, gets a buffer in front of its pin
+#   capacitance  each net whose driver's load is within
+#          FLOW_NET_CAP_MARGIN percent of the driver's capacitance limit
+#          or over it gets a buffer as in the slew step (its farther half
+#          of loads if none is farther); last, since the estimate keeps
+#          the old wire on the driver's net until the next extraction
 # After the passes, tree cells above registers later than the clock cap
 # on the routed wires take a faster flavour, and cells of paths short of
 # hold a slower one.
@@ -21,8 +26,9 @@
 # wires. The global route is redone for those nets alone, and detailed
 # routing keeps every other wire and routes them. The new wires are
 # extracted, and a further pass (up to FLOW_NET_PASSES) repairs on them
-# while the worst setup slack is below FLOW_NET_SETUP_TARGET or hold below
-# FLOW_NET_HOLD_TARGET: the steps
+# while the worst setup slack is below FLOW_NET_SETUP_TARGET, hold below
+# FLOW_NET_HOLD_TARGET, or a pin is over its slew or capacitance limit:
+# the steps
 # judge each change on the parasitics of the wires before it, and a
 # changed net's new wire can be slower than its old one.
 source [file dirname [info script]]/corners.tcl
@@ -62,7 +68,8 @@ proc summary {label} {
         puts $handle $line
         puts "net_eco: $line"
     }
-    set line [format "%-9s %d pins over the slew limit" $label [llength [vt_slew_violators]]]
+    set line [format "%-9s %d pins over the slew limit, %d over the capacitance limit" $label \
+        [llength [vt_slew_violators]] [llength [net_capacitance_pins 0]]]
     puts $handle $line
     puts "net_eco: $line"
     close $handle
@@ -91,6 +98,8 @@ for {set pass 1} {$pass <= $::env(FLOW_NET_PASSES)} {incr pass} {
     foreach repair $::env(FLOW_NET_REPAIRS) {
         switch $repair {
             slew  { net_slew_step $::env(FLOW_NET_BUFFER) $::env(FLOW_NET_NEAR) }
+            capacitance { net_capacitance_step $::env(FLOW_NET_BUFFER) $::env(FLOW_NET_NEAR) \
+                        $::env(FLOW_NET_CAP_MARGIN) }
             skew  { net_skew_step $::env(FLOW_NET_SKEW_CELLS) $::env(FLOW_NET_SETUP_MARGIN) \
                         $::env(FLOW_NET_HOLD_GUARD) $::env(FLOW_VT_CLOCK_CAP) $port_pins }
             setup { net_setup_step $::env(FLOW_NET_SETUP_MARGIN) $::env(FLOW_NET_HOLD_GUARD) 4 }
@@ -151,10 +160,11 @@ for {set pass 1} {$pass <= $::env(FLOW_NET_PASSES)} {incr pass} {
     summary routed$suffix
     set setup [net_worst max slow]
     set hold [expr {min([net_worst min fast], [net_worst min slow])}]
-    if {$setup >= $::env(FLOW_NET_SETUP_TARGET) && $hold >= $::env(FLOW_NET_HOLD_TARGET)} {
+    set electrical [expr {[llength [vt_slew_violators]] + [llength [net_capacitance_pins 0]]}]
+    if {$setup >= $::env(FLOW_NET_SETUP_TARGET) && $hold >= $::env(FLOW_NET_HOLD_TARGET) && !$electrical} {
         break
     }
-    puts "net_eco: pass $pass leaves setup $setup ps and hold $hold ps, targets $::env(FLOW_NET_SETUP_TARGET) and $::env(FLOW_NET_HOLD_TARGET) ps"
+    puts "net_eco: pass $pass leaves setup $setup ps and hold $hold ps, targets $::env(FLOW_NET_SETUP_TARGET) and $::env(FLOW_NET_HOLD_TARGET) ps, $electrical pins over the slew or capacitance limit"
 }
 
 # The skew step judges a new buffer's clock arrival before its net is

@@ -164,16 +164,66 @@ proc net_allowed {master_name} {
 }
 
 # =============================================================
-# Slew: a buffer in front of the far loads
+# Slew and capacitance: a buffer in front of the far loads
 # =============================================================
-# For each net with a pin over its slew limit, the loads farther than
-# near (um) from the driver move behind a new buffer, placed in the fill
-# nearest the middle between the driver and those loads.
+# For each net with a pin over its slew limit (kind slew), or whose
+# driver's load is within margin percent of its capacitance limit or over
+# it (kind capacitance), the loads farther than near (um) from the driver
+# move behind a new buffer, placed in the fill nearest the middle between
+# the driver and those loads. A capacitance net with no load that far
+# moves its farther half.
+# Driver pins whose load is over (100 - margin) percent of their
+# capacitance limit at either corner, read from the timer's report of
+# the worst pins. A line that the reader does not know, a report with no
+# pin, or one whose last pin is still within the margin (more may follow)
+# stops the stage.
+proc net_capacitance_pins {margin} {
+    set count 400
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_count $count
+    set report [sta::redirect_string_end]
+    set pins {}
+    set read 0
+    set last_within 0
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line - name limit cap]} {
+            incr read
+            set last_within [expr {$cap > $limit * (1.0 - $margin / 100.0)}]
+            if {!$last_within} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1} {
+                lappend pins [lindex $pin 0]
+            } elseif {![llength [get_ports -quiet $name]]} {
+                error "net_eco: capacitance report names $name, neither a pin nor a port"
+            }
+        } elseif {![regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} {
+            error "net_eco: capacitance report line not read: $line"
+        }
+    }
+    if {!$read} {
+        error "net_eco: the capacitance report names no pin"
+    }
+    if {$last_within && $read >= $count} {
+        error "net_eco: more than $count pins within $margin% of their capacitance limit"
+    }
+    return $pins
+}
+
 proc net_slew_step {buffer_cell near} {
-    global net_changes
+    net_buffer_loads slew [vt_slew_violators] $buffer_cell $near
+}
+
+proc net_capacitance_step {buffer_cell near margin} {
+    net_buffer_loads capacitance [net_capacitance_pins $margin] $buffer_cell $near
+}
+
+proc net_buffer_loads {kind pins buffer_cell near} {
+    global net_changes net_buffer_count
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set nets [dict create]
-    foreach pin [vt_slew_violators] {
+    foreach pin $pins {
         foreach net [get_nets -quiet -of_objects $pin] {
             dict set nets [get_full_name $net] 1
         }
@@ -182,7 +232,7 @@ proc net_slew_step {buffer_cell near} {
     if {$master eq "NULL"} {
         error "net_eco: no cell $buffer_cell"
     }
-    set count 0
+    set prefix [dict get {slew net_eco_slew_ capacitance net_eco_cap_} $kind]
     foreach name [dict keys $nets] {
         set db_net [net_db_net $name]
         set driver ""
@@ -195,24 +245,34 @@ proc net_slew_step {buffer_cell near} {
             }
         }
         if {$driver eq "" || [llength [$db_net getBTerms]]} {
-            puts "net_eco: slew net $name has no cell driver or a port, left"
+            puts "net_eco: $kind net $name has no cell driver or a port, left"
             continue
         }
         lassign [$driver getAvgXY] - dx dy
         set far {}
-        set sx 0
-        set sy 0
+        set by_distance {}
         foreach iterm $loads {
             lassign [$iterm getAvgXY] - lx ly
-            if {abs($lx - $dx) + abs($ly - $dy) > $near * $dbu} {
+            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            lappend by_distance [list $distance $iterm]
+            if {$distance > $near * $dbu} {
                 lappend far $iterm
-                incr sx $lx
-                incr sy $ly
             }
         }
+        if {![llength $far] && $kind eq "capacitance" && [llength $loads] > 1} {
+            set by_distance [lsort -integer -decreasing -index 0 $by_distance]
+            set far [lmap entry [lrange $by_distance 0 [expr {[llength $loads] / 2 - 1}]] {lindex $entry 1}]
+        }
         if {![llength $far]} {
-            puts "net_eco: slew net $name has no load farther than $near um, left"
+            puts "net_eco: $kind net $name has no load farther than $near um, left"
             continue
+        }
+        set sx 0
+        set sy 0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] - lx ly
+            incr sx $lx
+            incr sy $ly
         }
         set tx [expr {($dx + $sx / [llength $far]) / 2}]
         set ty [expr {($dy + $sy / [llength $far]) / 2}]
@@ -225,7 +285,7 @@ proc net_slew_step {buffer_cell near} {
             string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
         }]
         set load_pins [lmap pin_name $load_pins {string map {"\\" ""} $pin_name}]
-        set buffer_name net_eco_slew_[incr count]
+        set buffer_name $prefix[incr net_buffer_count($kind)]
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         if {[llength $far] == [llength $loads]} {
             insert_buffer -buffer_cell $buffer_cell -net $name -location $location \
@@ -249,9 +309,9 @@ proc net_slew_step {buffer_cell near} {
         $inst setPlacementStatus FIRM
         net_take_span $y $x [expr {$x + [$master getWidth]}] $inst
         net_mark_nets $inst
-        lappend net_changes [format "slew   %-40s %s at (%.3f, %.3f) drives %d of %d loads of %s" \
-            [$inst getName] $buffer_cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-            [llength $far] [llength $loads] $name]
+        lappend net_changes [format "%-6s %-40s %s at (%.3f, %.3f) drives %d of %d loads of %s" \
+            [dict get {slew slew capacitance cap} $kind] [$inst getName] $buffer_cell \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $far] [llength $loads] $name]
         puts "net_eco: [lindex $net_changes end]"
     }
 }
@@ -761,7 +821,29 @@ proc net_hold_step {margin setup_guard} {
                 }
             }
         }
-        puts "net_eco: hold round $round, $back drivers back to their flavour for slew"
+        # A slower flavour of a load can carry more input capacitance:
+        # on a net over its driver's limit, every cell that this round
+        # changed goes back and is held.
+        foreach pin [net_capacitance_pins 0] {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach other [get_pins -quiet -of_objects $net] {
+                    set inst [vt_find_inst [get_full_name [get_cells -of_objects $other]]]
+                    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                        continue
+                    }
+                    set old [lindex [dict get $before [$inst getName]] 0]
+                    if {[[$inst getMaster] getName] eq $old} {
+                        continue
+                    }
+                    while {[[$inst getMaster] getName] ne $old && [vt_step $inst 1]} {
+                    }
+                    $inst setDoNotTouch 1
+                    lappend held $inst
+                    incr back
+                }
+            }
+        }
+        puts "net_eco: hold round $round, $back cells back to their flavour for slew or capacitance"
         if {!$back} {
             break
         }
