@@ -52,6 +52,9 @@ pass11     55fd414  global route      -23.2      -5.67        +9.8 fast    0    
 pass11     55fd414  threshold ECO     -13.6      n/a          -0.4 fast    n/a       n/a    n/a           eleventh_pass.rst
 pass11     55fd414  net ECO (2 pass)  +13.02     n/a          +6.01 fast   n/a       n/a    n/a           eleventh_pass.rst
 pass11     55fd414  sign-off (clean)  +13.0      0.0          +6.0 FF      0         0      15,326        eleventh_pass.rst
+pass12     b6a2c4f  global route      -23.2      -5.67        +9.8 fast    0         n/a    n/a           twelfth_pass.rst
+pass12     b6a2c4f  net ECO (2 pass)  +13.02     n/a          +6.00 fast   n/a       n/a    n/a           twelfth_pass.rst
+pass12     b6a2c4f  sign-off (clean)  +13.0      0.0          +6.0 FF      0         0      15,326        twelfth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
 
 pass10 ended in SIGNOFF PASS but failed the own check scripts/check_clock
@@ -62,3 +65,8 @@ pass11 ended in SIGNOFF FAIL on one pin over its capacitance limit
 (u_sequencer/_4231_, 23.76 fF against 23.04 fF); its five own checks, run alone,
 passed, check_clock at 344.0 ps. Its commit is kept as
 runs/eleventh_pass.patch and is not merged (runs/eleventh_pass.rst).
+
+pass12 (flow commit 93655f9, RTL as b6a2c4f) ended in SIGNOFF PASS with
+every own check passing, from a fresh clone with an empty build folder; its
+stages up to the threshold ECO equal pass11's by DEF. Its flow is the one
+on main since (runs/twelfth_pass.rst).

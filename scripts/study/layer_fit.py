@@ -1,17 +1,22 @@
 #!/usr/bin/env python3
 """layer_fit  per-layer wire R and C of a routed DEF against its SPEF
 
-Usage: scripts/study/layer_fit.py DEF SPEF
+Usage: scripts/study/layer_fit.py DEF SPEF [clock|signal]
 
 A study script, run by hand (runs/eleventh_pass.rst). For every net in
 both files it reads the routed length on each layer and the vias of each
 cut from the DEF, and the total capacitance and the sum of the resistors
 from the SPEF, then fits one value a layer (and a cut) by least squares
-over all nets. A DEF line that it cannot read ends it with an error."""
+over all nets, or over the nets whose DEF USE is CLOCK (clock) or is not
+(signal). A DEF line that it cannot read ends it with an error."""
 import re, sys, gzip
 import numpy as np
 
 def_path, spef_path = sys.argv[1:3]
+use = sys.argv[3] if len(sys.argv) > 3 else 'all'
+if use not in ('all', 'clock', 'signal'):
+    raise SystemExit("layer_fit: the third argument is clock or signal")
+clock_nets = set()
 units = 1000.0
 nets = {}   # name -> {layer: length_um, via: count}
 layers = set()
@@ -34,6 +39,8 @@ with open(def_path) as f:
         if t.startswith('- '):
             name = t.split()[1]
             cur = nets.setdefault(name, {})
+            if re.search(r'\+\s*USE\s+CLOCK\b', t):
+                clock_nets.add(name)
             layer = None
             last = None
             continue
@@ -75,6 +82,8 @@ with open(def_path) as f:
             if tok in (';', '+'):
                 i += 1; continue
             if tok in ('USE', 'SOURCE', 'WEIGHT', 'NONDEFAULTRULE'):
+                if tok == 'USE' and i + 1 < len(toks) and toks[i + 1] == 'CLOCK':
+                    clock_nets.add(name)
                 i += 2; continue
             # a via name
             if last is not None and re.match(r'^[A-Za-z]', tok):
@@ -130,6 +139,8 @@ def norm(n):
 spef_names = {norm(k): k for k in totals}
 missing = 0
 for name, d in nets.items():
+    if use != 'all' and (name in clock_nets) != (use == 'clock'):
+        continue
     key = spef_names.get(norm(name))
     if key is None:
         missing += 1
@@ -137,6 +148,7 @@ for name, d in nets.items():
     rows.append([d.get(c, 0.0) for c in cols])
     caps.append(totals[key]); ress.append(res[key]); names.append(name)
 A = np.array(rows); C = np.array(caps); R = np.array(ress)
+print(f"nets fitted: {use}; clock nets in DEF {len(clock_nets)}")
 print(f"nets in DEF {len(nets)}, in SPEF {len(totals)}, matched {len(rows)}, unmatched {missing}, DEF units {units}")
 print("columns:", ' '.join(cols))
 print("total length by layer (um):", ' '.join(f"{c}={A[:, i].sum():.0f}" for i, c in enumerate(cols) if not c.startswith('via:')))

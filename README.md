@@ -17,11 +17,25 @@ pass: `make signoff FLOW_THREADS=10` run as one invocation in a fresh clone
 of commit 9f05dcb with an empty build folder, which ended in **SIGNOFF PASS**
 with every own check passing (runs/ninth_pass.rst). Later commits up to the
 release change only the hand-off views' target, the read-back, records and
-documents. After routing, two scripted ECO stages run on the routed
+documents.
+
+**Flow on main: the twelfth pass.** `make signoff FLOW_THREADS=10` run as
+one invocation in a fresh clone of commit 93655f9 with an empty build
+folder ended in **SIGNOFF PASS** (28 passed) and every own check passed:
+setup +13.0 ps at SS, hold +6.0 ps at FF, check_clock 344.0 ps,
+check_coef_hold +9.2 ps at FF, check_vt 6.66%, 32 scan chains of 9,750
+flops, IR 2.84%, 107.09 mW (runs/twelfth_pass.rst). It adds to the ninth
+pass's flow the lanes' load value registered a cycle ahead in
+rtl/dpd_update.v (no cycle moved; doc/plan.rst names the report line), LVT
+clock gates, a clock trim and a capacitance step in the net ECO. Its
+`signoff run --record` was not run, so runs/signoff.csv, runs/layout.png
+and the table below still carry the ninth pass, which release 1.0 signs.
+
+After routing, two scripted ECO stages run on the routed
 database. A threshold ECO (flow/scripts/vt_eco.tcl) swaps cells only
 between threshold flavours of equal outline, so it keeps every routed wire.
 A net ECO (flow/scripts/net_eco.tcl) then buffers the few nets over the
-slew limit, gives the capturing registers of the last setup paths a clock
+slew limit or near a driver's capacitance limit, gives the capturing registers of the last setup paths a clock
 buffer of their own (useful skew), sizes path cells and buffers the
 endpoints short of hold, in fill sites of their own rows, routes only the
 nets it changed, and repeats on the extracted new wires until the guard
@@ -106,6 +120,13 @@ runs/closure_analysis.rst):
   feeds on a branch of their own clocked the SRAM 36 to 104 ps ahead of its
   input registers there, and was not taken past that stage
   (runs/eleventh_pass.rst).
+- The twelfth pass (runs/twelfth_pass.rst) found the tree stage's
+  estimate unbiased on average but off by -15 to +8 ps per branch (long
+  upper-tree hops), the global-route estimate's clock late because the
+  layer values exceed the clock wires' capacitance on M4 to M6 by 13 to
+  27%, and the history_preload broadcast built as a serial chain of five
+  repair buffers; none of these was fixed. Its route stage gave the same
+  wires as the eleventh pass's on the same input.
 - A tenth pass (runs/tenth_pass.rst) registered the lanes' load value a
   cycle ahead in dpd_update, with no cycle moved, and gave the tree LVT
   clock gates; it ended sign-off in SIGNOFF PASS but failed
@@ -118,8 +139,8 @@ runs/closure_analysis.rst):
   344.0 ps) and the five own checks passed, run alone (not check-cases),
   but sign-off ended in
   SIGNOFF FAIL on electrical: one pin, u_sequencer/_4231_ driving
-  ref_addr[2], at 23.76 fF against its 23.04 fF limit. The ECO stages judge
-  slew and not capacitance. So the ninth pass's flow stays the signed one.
+  ref_addr[2], at 23.76 fF against its 23.04 fF limit. The twelfth pass
+  added a capacitance step to the net ECO and passed.
 - The global-route estimate's error (-23.2 ps against -92.9 ps routed in
   the eleventh pass) does not come from the layer values, which equal or
   exceed the extraction's; it comes from the routed clock (5 to 36 ps
@@ -157,7 +178,7 @@ the ninth pass.
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
 | `make final` | clock tree, routing, the threshold ECO, the net ECO, and the final database, netlist, SPEF and GDS (FINAL_SOURCE=build/flow/13_vt_eco.odb takes the threshold ECO's database instead, build/flow/12_route.odb the route stage's) |
 | `make vt_eco` | the threshold ECO alone on the routed database (flow/scripts/vt_eco.tcl, flow/scripts/vt_steps.tcl, extraction in flow/scripts/extract.tcl) |
-| `make net_eco` | the net ECO alone on the threshold ECO's database (flow/scripts/net_eco.tcl, flow/scripts/net_steps.tcl): slew buffers, useful-skew clock buffers and setup sizing in fill sites, routing of the changed nets only, extraction, further passes while setup is below 1 ps, then a hold step |
+| `make net_eco` | the net ECO alone on the threshold ECO's database (flow/scripts/net_eco.tcl, flow/scripts/net_steps.tcl): slew buffers, useful-skew clock buffers and setup sizing in fill sites, routing of the changed nets only, extraction, capacitance buffers, further passes while setup is below 10 ps, hold below 6 ps or a pin over its slew or capacitance limit, then a clock trim and a hold step |
 | `make picture-clock`, `make picture-final` | the clock tree picture (runs/clock_tree.png) and the routed layout picture (runs/layout.png) |
 | `make views` | the hand-off folder build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes and the kit set-up script (doc/integration.rst) |
 | `make readback` | reads the hand-off folder back as the chip top would (not in CI; runs/handoff_views.rst) |
