@@ -133,7 +133,7 @@ runs/closure_analysis.rst):
   scripts/check_clock (350.1 ps), through a net ECO skew buffer judged
   before its net was routed. Its branch was lost with the machine.
 - An eleventh pass (runs/eleventh_pass.rst; commit 55fd414, kept as
-  runs/eleventh_pass.patch, not merged) wrote those two fixes again and
+  runs/eleventh_pass.patch; on main since as b6a2c4f) wrote those two fixes again and
   added the threshold ECO's clock trim at the net ECO's end. From a fresh
   clone with an empty build folder it met the cap (scripts/check_clock
   344.0 ps) and the five own checks passed, run alone (not check-cases),
