@@ -69,4 +69,5 @@ runs/eleventh_pass.patch and is not merged (runs/eleventh_pass.rst).
 pass12 (flow commit 93655f9, RTL as b6a2c4f) ended in SIGNOFF PASS with
 every own check passing, from a fresh clone with an empty build folder; its
 stages up to the threshold ECO equal pass11's by DEF. Its flow is the one
-on main since (runs/twelfth_pass.rst).
+on main since (runs/twelfth_pass.rst). A ``--record`` run in the project
+tree on its build folder wrote runs/signoff.csv with the same figures.

@@ -290,14 +290,43 @@ u_basis/g_power[0].partial_high[23]; at TT and FF it is still
 u_sequencer/history_preload to u_window/g_order[2].tap1[15]. The worst
 hold at FF is u_mem_bas5/wdata_q[26] to the SRAM's wd_in[26] (+6.0 ps).
 
+============
+Record run
+============
+
+In the project tree (main at 4fba202, whose flow equals 93655f9's) with
+build/ linked to the clean run's build folder, ``signoff run
+signoff/dpd_adapter.toml -D build=build/flow -j 6 --out
+build/signoff/record12 --record`` ran in about 70 minutes and ended in
+"SIGNOFF PASS dpd_adapter: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record": lock passed there, and record wrote 16
+figures to runs/signoff.csv without comparing them. (Part-way through
+the run the checkout moved to a branch of later flow work that changed
+Makefile, flow/config.mk and flow/scripts only; the release run below ran
+on main with nothing but README.md and runs/ changed.) Every figure equals
+the clean run's (setup 0.01302 ns, hold 0.006003 ns, 107.09 mW, 99,652
+cells at synthesis, 624,896 um of wire). runs/layout.png was drawn from
+the clean run's GDS by the KLayout script of ``make picture-final``
+(flow/scripts/layout_picture.py), run by hand on that folder so that make
+would not judge the stages again.
+
+Then, in the same checkout on main and the same build folder, ``signoff
+run signoff/dpd_adapter.toml -D build=build/flow -j 5 --out
+build/signoff/release12 --release`` ran in about 85 minutes and ended in
+"SIGNOFF PASS dpd_adapter: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults": lock passed, record compared its figures with
+runs/signoff.csv (18 of 18 items passed), and nothing is open
+(signoff/pending is empty, and there is no tb/pending). The commit that lands these
+records is release 1.1.
+
 ===================
 Not done, and weak
 ===================
 
-- ``signoff run --record`` was not run on this build folder, so
-  runs/signoff.csv still holds the ninth pass; runs/layout.png is still
-  the ninth pass's picture. Neither was redrawn for lack of time in the
-  session.
+- The slew check passes by 0.5 ps: the worst pin at SS is _846_/A1
+  (fb_addr[3], driven by u_sequencer/_4031_, an AND3x1) at 319.5 ps
+  against the 320 ps limit. The net ECO's slew step acts only on pins over
+  the limit, without the margin that its capacitance step keeps.
 - The estimates are not calibrated: the tree's estimate is unbiased on
   average but off by -15 to +8 ps per branch, and the global-route
   estimate's clock is late since the layer values exceed the clock wires'
