@@ -55,6 +55,10 @@ pass11     55fd414  sign-off (clean)  +13.0      0.0          +6.0 FF      0    
 pass12     b6a2c4f  global route      -23.2      -5.67        +9.8 fast    0         n/a    n/a           twelfth_pass.rst
 pass12     b6a2c4f  net ECO (2 pass)  +13.02     n/a          +6.00 fast   n/a       n/a    n/a           twelfth_pass.rst
 pass12     b6a2c4f  sign-off (clean)  +13.0      0.0          +6.0 FF      0         0      15,326        twelfth_pass.rst
+pass13B    b6a2c4f  clock tree        -1.79      -0.004       -3.54 fast   n/a       n/a    n/a           thirteenth_pass.rst
+pass13B    b6a2c4f  global route      -27.16     n/a          +9.80 fast   0         n/a    n/a           thirteenth_pass.rst
+pass13B    b6a2c4f  routed            -53.6      n/a          -23.8 slow   n/a       0      n/a           thirteenth_pass.rst
+pass13B    b6a2c4f  threshold ECO     -12.2      n/a          -9.2 fast    n/a       n/a    n/a           thirteenth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
 
 pass10 ended in SIGNOFF PASS but failed the own check scripts/check_clock
@@ -71,3 +75,10 @@ every own check passing, from a fresh clone with an empty build folder; its
 stages up to the threshold ECO equal pass11's by DEF. Its flow is the one
 on main since (runs/twelfth_pass.rst). A ``--record`` run in the project
 tree on its build folder wrote runs/signoff.csv with the same figures.
+
+pass13B is a development run, not a clean one, of the flow kept as
+runs/thirteenth_pass.patch (fanout trees ahead of repair_design, a trim at
+the tree stage, a slew margin in the net ECO), from the twelfth pass's
+stages 1 to 7; it stopped after the threshold ECO. The history_preload
+path went from -92.9 to +28.1 ps routed, and the routed worst is the lane
+multiplier class (runs/thirteenth_pass.rst).

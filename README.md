@@ -129,6 +129,18 @@ records it names):
   the tree stage, and was not taken past that stage (runs/eleventh_pass.rst).
 - The slew check passes by 0.5 ps: _846_/A1 (fb_addr[3]) at 319.5 ps at SS
   against 320 ps. The net ECO's slew step keeps no margin.
+- A thirteenth pass, a development run and not signed
+  (runs/thirteenth_pass.rst; its flow kept as runs/thirteenth_pass.patch,
+  to be applied on release 1.1), gives every signal net of more than 64
+  loads a fanout tree by place ahead of repair_design, trims the tree at
+  its own stage, and gives the net ECO's slew step a 3% margin. Routed from
+  the twelfth pass's stages 1 to 7, the history_preload path went from
+  -92.9 to +28.1 ps and the routed worst from -92.9 to -53.6 ps (now the
+  lane multiplier class), global route read within 26 ps of the routed
+  setup (70 ps before), and the tree met the cap at its stage (344.9 ps)
+  but arrived at 360.3 ps routed; hold came out worse (-9.2 ps at FF after
+  the threshold ECO, against -0.4). No net ECO, clean run or sign-off of
+  that flow was made.
 - A tenth pass (runs/tenth_pass.rst) registered the lanes' load value a
   cycle ahead in dpd_update, with no cycle moved, and gave the tree LVT
   clock gates; it ended sign-off in SIGNOFF PASS but failed
