@@ -139,7 +139,7 @@ on its 12_route.odb with the same extraction read the same -92.92 ps.)
   tap select before and is not fixed at its cause.
 - Global route read -27.16 ps against -53.6 ps routed, a gap of 26 ps
   (the twelfth pass: -23.2 against -92.9, a gap of 70 ps). The estimate
-  is still not within the 5 ps that the calibration item asks.
+  is still not within 5 ps of the routed figure.
 - The tree: 344.9 ps at the tree stage on its estimate, 360.3 ps routed
   (15.4 ps later), and 345.0 ps after the threshold ECO's trim. The tree
   stage meets the cap on its estimate now, but the routed tree does not
@@ -174,5 +174,5 @@ Not done, and weak
 - The tree-stage trim meets the cap on the placement estimate, whose
   per-branch error is -15 to +8 ps (runs/twelfth_pass.rst); the threshold
   ECO's trim is still needed on the routed wires.
-- Items of the twelfth pass that this pass did not touch: the estimates'
+- Weak points of the twelfth pass that this pass did not touch: the estimates'
   calibration, the SRAM-input hold class, the route's memory.
