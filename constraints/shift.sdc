@@ -30,8 +30,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has one typical view for every corner, so its arcs take a
-# 10% derate in place of the 5% of characterized cells.
+# The SRAM has one typical view for every corner. Its delay arcs (the
+# clock-to-output) take a 10% derate in place of the 5% of characterized
+# cells; its 50 ps setup and hold times are the typical view's at every
+# corner, with no derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 

@@ -63,6 +63,7 @@ module dpd_adapter #(
     wire [10:0]  arm_count;
     wire         capture_done;
     wire         capture_abandoned;
+    wire         capture_flushing;
     wire         capture_ce;
     wire [7:0]   capture_addr;
     wire [127:0] capture_ref_wdata;
@@ -84,6 +85,7 @@ module dpd_adapter #(
         /* verilator lint_off PINCONNECTEMPTY */
         .capturing          (),
         /* verilator lint_on PINCONNECTEMPTY */
+        .flush_waiting      (capture_flushing),
         .done               (capture_done),
         .abandoned          (capture_abandoned),
         .mem_ce             (capture_ce),
@@ -200,6 +202,7 @@ module dpd_adapter #(
         .arm_count           (arm_count),
         .capture_done        (capture_done),
         .capture_abandoned   (capture_abandoned),
+        .capture_flushing    (capture_flushing),
         .step                (step),
         .scale               (scale),
         .ref_ce              (ref_ce),

@@ -24,6 +24,7 @@ module dpd_capture (
     input  wire         arm,
     input  wire [10:0]  arm_count,
     output wire         capturing,
+    output wire         flush_waiting,
     output wire         done,
     output wire         abandoned,
     output wire         mem_ce,
@@ -34,23 +35,30 @@ module dpd_capture (
 
     // Flush handshake. A flush is one four-phase cycle of core_flush and
     // flush_ack. The core half stops popping and clears its read pointer at a
-    // core reset or at a sample reset seen in the core domain, starts a cycle
-    // once that reset has ended and no cycle is in progress, and pops again one
-    // cycle after the cycle has ended. The sample half clears its write pointer
-    // while it sees the request and, after its own reset, stays flushed until
-    // it has acknowledged a request, so neither pointer moves while the other
-    // half reads it.
+    // core reset or at a sample reset seen in the core domain, raises the
+    // request while no acknowledgement is seen and no sample reset is seen,
+    // and pops again one cycle after the cycle has ended. The sample half
+    // clears its write pointer and holds cap_ready low while it sees the
+    // request and, after its own reset, stays flushed until it has
+    // acknowledged a request, so neither pointer moves while the other half
+    // reads it.
+    //
+    // A core reset's flush is one cycle: in a core reset with no sample reset
+    // seen, the request stays high once acknowledged and falls only after the
+    // core logic is released, so cap_ready stays low from the sample half's
+    // first sight of the request until that cycle has ended.
     //
     // Both halves must count the same cycle for a sample reset, or a second
     // flush would discard pairs accepted after the first. A sample reset holds
     // flush_ack high until four cycles after its end, which gives the handshake
-    // a known state. The core drops any request it sees acknowledged, and
-    // because clk_sample is the slower clock a request raised before the
-    // acknowledgement reached the core has left the sample synchronizer by the
-    // time flush_ack may fall. The sample half counts no acknowledgement it
-    // raised before that. The core half keeps the restart until an
-    // acknowledgement arrives more than one cycle after it has seen the reset
-    // end, so it never counts the one raised at the start of the reset.
+    // a known state. While a sample reset is seen, the core drops any request
+    // it sees acknowledged, and because clk_sample is the slower clock a
+    // request raised before the acknowledgement reached the core has left the
+    // sample synchronizer by the time flush_ack may fall. The sample half
+    // counts no acknowledgement it raised before that. The core half keeps the
+    // restart until an acknowledgement arrives more than one cycle after it has
+    // seen the reset end, so it never counts the one raised at the start of
+    // the reset.
 
     wire [3:0] read_gray_synced;
     wire [3:0] write_gray_synced;
@@ -173,17 +181,35 @@ module dpd_capture (
 
     wire flush_start   = logic_reset_core | sample_reset_core | sample_reset_late;
     wire start_request = core_restart & ~sample_reset_core;
+    wire request_hold  = logic_reset_core & ~sample_reset_core & ~sample_reset_late;
     wire covered       = core_flush & flush_ack_synced & ~flush_start;
     wire core_busy     = flush_start | core_restart | core_flush | flush_ack_synced;
 
-    // The request is cleared by any acknowledgement, so the flush_ack that a
-    // sample reset holds high also defines it.
+    // A request rises only while no acknowledgement is seen. Outside a core
+    // reset any acknowledgement clears it, so the flush_ack that a sample reset
+    // holds high also defines it. In a core reset with no sample reset seen,
+    // an acknowledged request stays high until the reset ends, so the core
+    // reset's flush is one cycle and the write pointer stays cleared for all
+    // of it.
     always @(posedge clk_core) begin
-        core_flush        <= ~flush_ack_synced & (core_flush | start_request);
+        core_flush        <= (~flush_ack_synced & (core_flush | start_request)) | (core_flush & request_hold);
         core_restart      <= flush_start | (core_restart & ~covered);
         core_idle         <= ~core_busy;
         sample_reset_late <= sample_reset_core;
     end
+
+    // A core reset shorter than the request's way to the sample half ends
+    // before the sample half clears its write pointer. Until a request raised
+    // in or after the core reset is acknowledged, flush_waiting holds CAPTURE,
+    // so that no pair accepted after its handshake is discarded by that flush.
+    reg  reset_flush;
+    wire request_acknowledged = core_flush & flush_ack_synced;
+
+    always @(posedge clk_core) begin
+        reset_flush <= (reset_flush | logic_reset_core) & ~request_acknowledged;
+    end
+
+    assign flush_waiting = reset_flush & ~request_acknowledged;
 
     // ---------------------------------------------------------------
     // read pointer and pop

@@ -27,6 +27,7 @@ module dpd_sequencer #(
     output reg  [10:0]         arm_count,
     input  wire                capture_done,
     input  wire                capture_abandoned,
+    input  wire                capture_flushing,
 
     // working configuration
     output reg  [15:0]         step,
@@ -1349,7 +1350,7 @@ module dpd_sequencer #(
     wire capture_busy_next  = decode_capture | (capture_busy & ~capture_done & ~capture_abandoned);
     wire adapt_running_next = decode_adapt | (adapt_running & ~status_handshake);
     wire capture_hold_next  = decode_adapt | (capture_hold & ~target_over & ~status_handshake);
-    wire block_capture      = capture_busy_next | capture_hold_next;
+    wire block_capture      = capture_busy_next | capture_hold_next | capture_flushing;
     wire block_adapt        = capture_busy_next | adapt_running_next;
     wire offer_waiting      = cmd_valid & ~cmd_handshake;
     wire offer_acceptable   = (offer_opcode == OPCODE_CAPTURE) ? ~block_capture :

@@ -947,6 +947,10 @@ module dpd_update #(
     // ---------------------------------------------------------------
     // Flags
     // ---------------------------------------------------------------
+    // A rejected fit reports only what the steps before the fit check set.
+    // The b(i) products of the normalization run after the check whatever its
+    // outcome, so their clamps set saturation only for a fit that passed; the
+    // other flag sources run before the check or only after a passing fit.
     always @(posedge clk) begin
         if (adapt_start) begin
             saturation   <= 1'b0;
@@ -956,7 +960,7 @@ module dpd_update #(
             if (entry_check & entry_clamped) begin
                 saturation <= 1'b1;
             end
-            if (coefficient_op & stage_flag[4] & result_clamped) begin
+            if (~fit_rejected & coefficient_op & stage_flag[4] & result_clamped) begin
                 saturation <= 1'b1;
             end
             if (t_update & t_clamped) begin
