@@ -199,9 +199,11 @@ module dpd_capture (
     end
 
     // A core reset shorter than the request's way to the sample half ends
-    // before the sample half clears its write pointer. Until a request raised
-    // in or after the core reset is acknowledged, flush_waiting holds CAPTURE,
-    // so that no pair accepted after its handshake is discarded by that flush.
+    // before the sample half clears its write pointer. Until the core half
+    // sees a request acknowledged in or after the core reset, flush_waiting
+    // holds CAPTURE, so that no pair accepted after its handshake is
+    // discarded by the reset's flush. A sample reset or a stopped clk_sample
+    // prolongs the hold.
     reg  reset_flush;
     wire request_acknowledged = core_flush & flush_ack_synced;
 
