@@ -31,15 +31,15 @@
       "+test=workload +case=workload",
       "+test=vectors +case=gain_phase",
       "+test=vectors +case=overflow",
-      "+test=vectors +case=low_level",
-      "+test=vectors +case=misalign",
+      "+test=vectors +case=low_level,misalign,fit_clamp",
       "+test=rejects +case=orders",
       "+test=stalls +case=scale",
       "+test=config +case=gain_phase",
       "+test=requests +case=gain_phase",
       "+test=resets +case=orders",
       "+test=core_sweep +case=orders",
-      "+test=sample_sweep +case=orders"
+      "+test=sample_sweep +case=orders",
+      "+test=core_reset_stream +case=defaults"
     ]
   },
   "spec": "doc/plan.rst",

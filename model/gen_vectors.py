@@ -10,8 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dpd_model import (Adapter, HISTORY, adapt_cycles, capture, pair_word, set_block,
-                       set_model, set_scale, set_step)
+from dpd_model import (Adapter, Flags, HISTORY, adapt_cycles, capture, normalize_model, pair_word,
+                       set_block, set_model, set_scale, set_step)
 from pa_model import (PA_MILD, PA_MODERATE, Chain, PowerAmplifier, coefficients_from_words,
                       nmse_db, transmit_signal)
 
@@ -275,8 +275,68 @@ def case_scale():
     return session
 
 
+def at_limit(values, width):
+    return any(abs(value) == (1 << (width - 1)) - 1 for value in values)
+
+
+def case_fit_clamp():
+    """b(i) = a(i)/a(0) past the 18-bit range: saturation only when the fit passes."""
+    session = Session("fit_clamp", "Feedback four samples behind the reference at D 0, N 80, K 1, S 1 then S 2 on the same block: fit rejected, no Gn or cn clamp, b(i) out of range. Then a passing fit at loop gain 0.05, N 64, K 1, mu 1/64, whose only clamp is a b(i). Chain 4.")
+    signal = transmit_signal(SIGNAL_LENGTH, -11.0, seed=91)
+    chain = Chain(4, signal, PowerAmplifier(PA_MODERATE), noise_dbfs=-70.0, seed=92)
+
+    # captured with D 4 and cut to N + 3 pairs, so y trails r by four samples at D 0
+    samples = chain.capture(80, 4, 0)[:80 + HISTORY]
+
+    for sweeps in (1, 2):
+        if sweeps == 1:
+            result = session.adapt([set_model(4, 4, 1, 1), set_block(80, 0), capture(4)], samples)
+        else:
+            result = session.adapt([set_model(4, 4, 1, 2)])
+        a = result.detail["a"]
+        assert result.flags.names() == ["fit_rejected", "diag_floor"], result.flags.names()
+        assert result.detail["rows"][0] is not None and a[0] != (0, 0)
+
+        # The model stops at the check; normalizing anyway shows which b(i) would clamp.
+        unchecked = Flags()
+        b = normalize_model(a, unchecked)
+        clamped = [i for i in range(1, 16) if at_limit(b[i], 18)]
+        assert unchecked.saturation and clamped
+        print(f"fit_clamp: S {sweeps}, a(0) {a[0]}, b(i) clamped at i = {clamped}")
+
+    # At a low loop gain the noise fit of a weak order puts some b(i) past the range. A small
+    # step keeps t near r and w near identity, so that b(i) is the only clamp.
+    signal = transmit_signal(SIGNAL_LENGTH, -16.0, seed=304)
+    chain = Chain(4, signal, PowerAmplifier(PA_MODERATE), gain=0.05, noise_dbfs=-40.0, seed=305)
+    result = session.adapt([set_model(4, 4, 1, 13), set_step(0x0200), set_block(64, 0), capture(4)],
+                           chain.capture(64, 0, 100))
+    detail = result.detail
+    assert result.flags.names() == ["saturation", "diag_floor", "valid"], result.flags.names()
+    clamped = [i for i in range(1, 16) if at_limit(detail["b"][i], 18)]
+    assert clamped
+    assert not at_limit([part for row in detail["gn"] for value in row for part in value], 18)
+    assert not at_limit([part for value in detail["cn_y"] + detail["cn_t"] for part in value], 22)
+    assert not at_limit([part for value in detail["targets"] for part in value], 16)
+    assert not at_limit([part for value in detail["coefficients"] for part in value], 18)
+    print(f"fit_clamp: passing fit, a(0) {detail['a'][0]}, b(i) clamped at i = {clamped}")
+    return session
+
+
+def case_defaults():
+    """One block at the configuration that a core reset leaves."""
+    session = Session("defaults", "Configuration after a core reset (N 256, D 0, P 4, M 4, K 4, S 13, mu and s 1.0), a CAPTURE alone, chain 2.")
+    signal = transmit_signal(SIGNAL_LENGTH, -11.0, seed=101)
+    chain = Chain(2, signal, PowerAmplifier(PA_MODERATE), noise_dbfs=-65.0, seed=102)
+
+    result = session.adapt([capture(2)], chain.capture(256, 0, 700))
+    assert result.flags.valid and result.cycles == adapt_cycles(256, 4, 13, LANES), result.flags.names()
+    assert session.records[0]["working"] == dict(chain=2, N=256, D=0, P=4, M=4, K=4, S=13, mu=0x8000,
+                                                 s=0x8000)
+    return session
+
+
 CASES = [case_workload, case_gain_phase, case_overflow, case_low_level, case_misalign,
-         case_orders, case_scale]
+         case_orders, case_scale, case_fit_clamp, case_defaults]
 
 
 def main():

@@ -21,11 +21,13 @@ module dpd_adapter_tb;
   // A port may still complete a transfer at the first three own edges after
   // its reset asserts, and must be closed from the fourth edge until the
   // fifth edge after the release. A word waiting at the port must be taken
-  // by the eighth edge after the release.
+  // by the eighth edge after the release. cap_ready must be high again by the
+  // twenty-second clk_sample edge after the last reset release.
   localparam int          CLOSE_EDGE     = 4;
   localparam int          REOPEN_EDGE    = 5;
   localparam int          OPEN_EDGES     = 8;
   localparam int          CAP_WAIT_LIMIT = 64;
+  localparam int          REOPEN_LIMIT   = 22;
   localparam longint      WAIT_LIMIT     = 200000;
 
   // A pair leaves the FIFO within 16 clk_core cycles of its transfer, so a
@@ -498,6 +500,27 @@ module dpd_adapter_tb;
 
   // core cycle until which a CAPTURE may wait for the FIFO flush after a reset
   longint      flush_end_cycle = -1;
+  longint      capture_cycle   = -1;
+
+  // reset episode, for the reopening of cap_ready
+  bit          reopen_episode   = 1'b1;
+  bit          reopen_pending   = 1'b0;
+  bit          reopen_fell      = 1'b0;
+  bit          reopen_sure      = 1'b1;
+  longint      reopen_base      = 0;
+  longint      reopen_last      = -1;
+  longint      reopen_longest   = -1;
+  realtime     core_fall_time   = 0.0;
+  realtime     sample_fall_time = 0.0;
+  bit          core_reset_alone = 1'b0;
+
+  // continuous capture stream, random pairs when its queue is empty
+  bit          stream_on     = 1'b0;
+  bit          stream_hold   = 1'b0;
+  logic [63:0] stream_first  = '0;
+  int          stream_source = -1;
+  bit          offer_taken   = 1'b0;
+  bit          flush_closed  = 1'b0;
 
   // a CAPTURE accepted this close to a sample reset may be abandoned with it
   longint      sample_race_end     = -1;
@@ -551,6 +574,9 @@ module dpd_adapter_tb;
         capture_source     = pending_capture_source;
         capture_may_abandon = cycle_now <= sample_race_end;
         pending_capture_source = -1;
+        capture_cycle       = cycle_now;
+        if (stream_on && stream_source >= 0)
+          stream_block_start();
       end
 
       OP_ADAPT: begin
@@ -769,6 +795,7 @@ module dpd_adapter_tb;
   // ---------------------------------------------------------------
 
   always @(posedge clk_sample) begin : sample_monitor
+    longint since;
     sample_cycle     = sample_cycle + 1;
     sample_edge_time = $realtime;
     if (checks_on && !finished) begin
@@ -776,11 +803,90 @@ module dpd_adapter_tb;
         fail($sformatf("unknown cap_ready in clk_sample cycle %0d", sample_cycle));
       if (sample_cycle >= sample_close_first && sample_cycle <= sample_close_last && cap_ready)
         fail($sformatf("cap_ready high in clk_sample cycle %0d during the sample reset", sample_cycle));
+
+      // reopening after the last release, counted in edges of the release
+      if (reopen_episode && !cap_ready)
+        reopen_fell = 1'b1;
+      if (reopen_pending) begin
+        since = sample_cycle - 1 - reopen_base;
+        if (cap_ready && reopen_fell) begin
+          reopen_last    = since;
+          reopen_longest = since > reopen_longest ? since : reopen_longest;
+          reopen_pending = 1'b0;
+          reopen_episode = 1'b0;
+        end
+        else if (since >= REOPEN_LIMIT) begin
+          if (reopen_fell)
+            fail($sformatf("cap_ready still low %0d clk_sample cycles after the reset release", since));
+          else if (reopen_sure)
+            fail($sformatf("cap_ready did not fall for the flush by %0d clk_sample cycles after the reset release",
+                           since));
+          reopen_pending = 1'b0;
+          reopen_episode = 1'b0;
+        end
+      end
+
+      // a core reset alone: no pair between the flush's fall of cap_ready and the core release
+      if (stream_on && core_reset_alone && core_cycle >= core_close_first &&
+          (core_reset_busy || core_cycle < core_release_edge + CLOSE_EDGE)) begin
+        if (!cap_ready)
+          flush_closed = 1'b1;
+        else if (flush_closed && cap_valid)
+          fail($sformatf("pair accepted in clk_sample cycle %0d between the flush's fall of cap_ready and the core release",
+                         sample_cycle));
+      end
+      else
+        flush_closed = 1'b0;
     end
     cap_fired = cap_valid && cap_ready;
-    if (cap_fired)
+    if (cap_fired) begin
       cap_fire_count++;
+      offer_taken = 1'b1;
+    end
   end
+
+  // ---------------------------------------------------------------
+  // Reset episodes for the reopening of cap_ready
+  // ---------------------------------------------------------------
+
+  // A pulse shorter than two periods may reset nothing, and then cap_ready need
+  // not fall at all. The episode lasts from the first assertion until cap_ready
+  // has been judged, so overlapping resets count from the last release.
+  function automatic void reset_asserted();
+    if (!reopen_episode) begin
+      reopen_episode = 1'b1;
+      reopen_fell    = 1'b0;
+      reopen_sure    = 1'b0;
+    end
+    reopen_pending = 1'b0;
+  endfunction
+
+  function automatic void reset_released(input realtime low_time, input real period);
+    if (low_time >= 2.0 * period)
+      reopen_sure = 1'b1;
+    if (rst_core_n && rst_sample_n) begin
+      reopen_pending = 1'b1;
+      reopen_base    = sample_cycle;
+    end
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    core_fall_time   = $realtime;
+    core_reset_alone = rst_sample_n && !reopen_episode;
+    reset_asserted();
+  end
+
+  always @(posedge rst_core_n)
+    reset_released($realtime - core_fall_time, core_period);
+
+  always @(negedge rst_sample_n) begin
+    sample_fall_time = $realtime;
+    core_reset_alone = 1'b0;
+    reset_asserted();
+  end
+
+  always @(posedge rst_sample_n)
+    reset_released($realtime - sample_fall_time, sample_period);
 
   // ---------------------------------------------------------------
   // Handshake outputs change only at their own clock edge
@@ -810,11 +916,37 @@ module dpd_adapter_tb;
   bit          withdraw_on_close  = 1'b0;
   bit          keep_streaming     = 1'b0;
 
+  // The pair waiting at the handshake is the block's first when the stream
+  // holds it, else the block follows the pair just taken.
+  function automatic void stream_block_start();
+    if (!offer_taken && !(cap_valid && cap_data == stream_first))
+      fail("testbench: the pair waiting at the CAPTURE handshake is not the block's first");
+    sample_queue.delete();
+    for (int index = offer_taken ? 0 : 1; index < sample_count[stream_source]; index++)
+      sample_queue.push_back(vectors[sample_first[stream_source] + index]);
+    stream_hold   = 1'b0;
+    stream_source = -1;
+  endfunction
+
   initial begin : capture_driver
     int waited;
     waited = 0;
     forever begin
       @(negedge clk_sample);
+      if (stream_on) begin
+        if (!cap_valid || offer_taken) begin
+          if (stream_hold)
+            cap_data = stream_first;
+          else if (sample_queue.size() != 0)
+            cap_data = sample_queue.pop_front();
+          else
+            cap_data = {random32(), random32()};
+          cap_valid   = 1'b1;
+          offer_taken = 1'b0;
+        end
+        continue;
+      end
+
       if (cap_valid && cap_fired) begin
         void'(sample_queue.pop_front());
         cap_valid = 1'b0;
@@ -1154,22 +1286,16 @@ module dpd_adapter_tb;
     fail("testbench: no time clear of both clocks' edges");
   endtask
 
-  // Core reset of a number of clk_core cycles, a fraction of a clk_sample period after its
-  // edge. A nonzero probe word is offered after the third edge, which is still inside the
-  // reset when it is three cycles or longer, so an open port would take it.
-  task automatic pulse_core_reset(input int cycles, input real phase, input logic [31:0] probe);
+  // Core reset from now for a number of clk_core cycles. A nonzero probe word is offered
+  // after the third edge, which is still inside the reset when it is three cycles or
+  // longer, so an open port would take it.
+  task automatic core_reset_now(input int cycles, input logic [31:0] probe);
     longint base;
-    @(posedge clk_sample);
-    #(phase * sample_period);
-    wait_clear_of_edges(6.0 * EDGE_MARGIN, EDGE_MARGIN);
     rst_core_n        = 1'b0;
     base              = core_cycle;
     core_reset_busy   = 1'b1;
     core_close_first  = base + CLOSE_EDGE;
     core_close_last   = base + 1000000;
-    flush_watch       = 1'b1;
-    flush_low_seen    = 1'b0;
-    flush_wait        = 0;
     flush_end_cycle   = core_cycle + 1000000;
     fork
       begin
@@ -1192,7 +1318,28 @@ module dpd_adapter_tb;
           cmd_offer(probe);
       end
     join
+  endtask
+
+  // core reset a fraction of a clk_sample period after its edge
+  task automatic pulse_core_reset(input int cycles, input real phase, input logic [31:0] probe);
+    @(posedge clk_sample);
+    #(phase * sample_period);
+    wait_clear_of_edges(6.0 * EDGE_MARGIN, EDGE_MARGIN);
+    flush_watch       = 1'b1;
+    flush_low_seen    = 1'b0;
+    flush_wait        = 0;
+    core_reset_now(cycles, probe);
     $display("core reset of %0d cycles released at %0.3f ns", cycles, $realtime);
+  endtask
+
+  // core reset falling in the middle of a clk_core cycle, the phase to clk_sample set as above
+  task automatic mid_core_reset(input int cycles, input real phase);
+    @(posedge clk_sample);
+    #(phase * sample_period);
+    @(posedge clk_core);
+    #(0.5 * core_period);
+    wait_clear_of_edges(6.0 * EDGE_MARGIN, EDGE_MARGIN);
+    core_reset_now(cycles, 32'd0);
   endtask
 
   // sample reset of a number of clk_sample cycles, a fraction of a clk_core period after its edge
@@ -1752,22 +1899,161 @@ module dpd_adapter_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Core resets in a stream that never pauses
+  // ---------------------------------------------------------------
+
+  task automatic wait_reopen();
+    longint start;
+    start = core_cycle;
+    while (reopen_episode) begin
+      @(negedge clk_core);
+      if (core_cycle - start > WAIT_LIMIT)
+        fail("cap_ready never judged after the reset");
+    end
+  endtask
+
+  // Core reset with the stream running, then CAPTURE, and ADAPT if asked, offered in the
+  // first clk_core cycle after the release. From just before the reset to the CAPTURE
+  // handshake the stream repeats the block's first pair, so that the pair waiting at the
+  // port through the flush starts the block without a change of data under cap_valid.
+  task automatic stream_core_reset(input int source, input int cycles, input real phase, input bit adapt,
+                                   output longint capture_edge);
+    int target;
+    target        = done_count + 1;
+    stream_first  = vectors[sample_first[source]];
+    stream_source = source;
+    stream_hold   = 1'b1;
+    capture_cycle = -1;
+    fork
+      mid_core_reset(cycles, phase);
+      begin
+        wait (!rst_core_n);
+        wait (rst_core_n);
+        pending_capture_source = source;
+        cmd_offer(capture_word(block_chain[source]));
+        if (adapt) begin
+          expect_file(source);
+          cmd_offer(ADAPT_WORD);
+        end
+      end
+    join
+    if (!core_reset_alone)
+      fail("testbench: a core reset in the stream met another reset's flush");
+
+    // from 20 cycles on, the flush request reaches the sample half inside the reset
+    if (cycles >= 20 && !flush_closed)
+      fail($sformatf("cap_ready did not fall for the flush during a core reset of %0d cycles", cycles));
+
+    // CAPTURE may wait until 16 clk_core cycles after cap_ready reopens
+    wait_reopen();
+    flush_end_cycle = core_cycle + 16;
+
+    if (adapt)
+      wait_done(target);
+    else begin
+      wait_cmd_idle();
+      wait_samples(capture_needed);
+      wait_core(STORE_LIMIT);
+    end
+    wait_cmd_idle();
+    capture_edge = capture_cycle - core_release_edge;
+    if (adapt)
+      $display("core reset of %0d cycles in the stream: cap_ready open at clk_sample edge %0d, CAPTURE at clk_core edge %0d of the release",
+               cycles, reopen_last, capture_edge);
+  endtask
+
+  task automatic run_core_reset_stream();
+    int     long_cycles   [4]  = '{20, 300, 3000, 4300};
+    int     short_cycles  [11] = '{2, 3, 4, 5, 6, 8, 11, 15, 20, 28, 40};
+    int     sample_cycles [3]  = '{2, 40, 700};
+    int     source;
+    longint capture_edge;
+    longint longest;
+
+    source = -1;
+    for (int adaptation = adapt_total - 1; adaptation >= 0; adaptation--)
+      if (outcome[adaptation] == FULL && block_source[adaptation] == adaptation && working[adaptation] == defaults())
+        source = adaptation;
+    if (source < 0)
+      fail("core_reset_stream: the case needs a full adaptation of its own block at the defaults");
+
+    stream_on = 1'b1;
+    wait_reopen();
+    wait_core(40);
+
+    // long resets
+    for (int index = 0; index < 8; index++)
+      stream_core_reset(source, long_cycles[index / 2], 0.15 + 0.5 * (index % 2), 1'b1, capture_edge);
+
+    // short resets, the CAPTURE held until the flush reaches the sample half
+    longest = -1;
+    for (int index = 0; index < 11; index++) begin
+      stream_core_reset(source, short_cycles[index], 0.07 + 0.29 * index, 1'b1, capture_edge);
+      longest = capture_edge > longest ? capture_edge : longest;
+    end
+
+    // the CAPTURE delay swept over length and phase, each block streamed to its end
+    for (int cycles = 2; cycles <= 40; cycles += cycles < 16 ? 1 : 4) begin
+      for (int step = 0; step < 4; step++) begin
+        stream_core_reset(source, cycles, 0.1 + 0.25 * step + 0.013 * cycles, 1'b0, capture_edge);
+        longest = capture_edge > longest ? capture_edge : longest;
+      end
+    end
+    $display("FIGURE capture_delay_cycles %0d", longest);
+
+    // sample resets
+    for (int index = 0; index < 6; index++) begin
+      pulse_sample_reset(sample_cycles[index / 2], 0.2 + 0.45 * (index % 2));
+      wait_reopen();
+      $display("sample reset of %0d cycles in the stream: cap_ready open at clk_sample edge %0d of the release",
+               sample_cycles[index / 2], reopen_last);
+      wait_core(40);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------
 
+  string case_names [$];
+
+  function automatic void split_cases(input string list);
+    int start;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        case_names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  // each case from a core reset, as the model starts it
+  task automatic run_cases();
+    for (int index = 0; index < case_names.size(); index++) begin
+      if (index > 0) begin
+        pulse_core_reset(4, 0.4, 32'd0);
+        load_vectors(case_names[index]);
+      end
+      run_in_order();
+    end
+  endtask
+
   initial begin : main
     string test_name;
-    string case_name;
+    string case_list;
     int    reference;
     int    seed;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "vectors";
-    if (!$value$plusargs("case=%s", case_name))
+    if (!$value$plusargs("case=%s", case_list))
       fail("no +case given");
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ 32'(seed);
-    load_vectors(case_name);
+    split_cases(case_list);
+    if (case_names.size() > 1 && test_name != "vectors")
+      fail($sformatf("test %s takes one case", test_name));
+    load_vectors(case_names[0]);
 
     // the shortest full adaptation is the one to return to after resets
     reference = -1;
@@ -1775,27 +2061,30 @@ module dpd_adapter_tb;
       for (int adaptation = adapt_total - 1; adaptation >= 0; adaptation--)
         if (outcome[adaptation] == FULL && (reference < 0 || model_cycles[adaptation] <= model_cycles[reference]))
           reference = adaptation;
-    if (reference < 0 || reference >= adapt_total || outcome[reference] != FULL)
+    if ((test_name == "resets" || test_name == "core_sweep" || test_name == "sample_sweep") &&
+        (reference < 0 || reference >= adapt_total || outcome[reference] != FULL))
       fail("no adaptation with a full coefficient set to return to after resets");
 
     initial_reset();
     case (test_name)
-      "workload":     run_workload();
-      "vectors":      run_in_order();
-      "rejects":      run_rejects();
-      "stalls":       run_stalls();
-      "config":       run_config();
-      "requests":     run_requests();
-      "resets":       run_resets(reference);
-      "core_sweep":   run_core_sweep(reference);
-      "sample_sweep": run_sample_sweep(reference);
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":          run_workload();
+      "vectors":           run_cases();
+      "rejects":           run_rejects();
+      "stalls":            run_stalls();
+      "config":            run_config();
+      "requests":          run_requests();
+      "resets":            run_resets(reference);
+      "core_sweep":        run_core_sweep(reference);
+      "sample_sweep":      run_sample_sweep(reference);
+      "core_reset_stream": run_core_reset_stream();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_cmd_idle();
     wait_core(40);
     if (active)
       fail("adaptation still running at the end");
+    $display("FIGURE cap_reopen_cycles %0d", reopen_longest);
     $display("%0d adaptations checked in %0d clk_core cycles", done_count, core_cycle);
     $display("BENCH PASS");
     finished = 1'b1;
