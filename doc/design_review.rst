@@ -12,7 +12,9 @@ the failing case, its severity, the fix now in the specification (or the reason
 for none), and the testbench run (by its plusargs) or the check that covers it.
 Rows DR-15 to DR-19 come from a second review of the revised specification.
 DR-20 was found by the testbench on the RTL, and DR-21 by the four-state check
-on the synthesized netlist.
+on the synthesized netlist. DR-22 and DR-23 were seen at the ports of the RTL
+after sign-off, and DR-24 to DR-27 come from a review of the mended flush
+handshake, given only the requirements, the specification and the interface.
 
 
 ========
@@ -76,7 +78,7 @@ The findings are listed below.
      - high
      - Diagonal floor, skipped rows with zero coefficients, flag diag_floor,
        and a valid bit on which the actuator commits.
-     - test=vectors,case=low_level
+     - test=vectors,case=low_level,misalign,fit_clamp
    * - DR-07
      - A four-cycle core reset cleared the FIFO's read side while its write
        side took two more words, so the pointers never agreed again.
@@ -102,7 +104,7 @@ The findings are listed below.
      - The front end aligns the feedback to a fraction of a sample. The fit
        check of step 4 rejects such a model only for a wideband signal
        (specification, section "Normalization by 1/a0 and fit check").
-     - test=vectors,case=misalign
+     - test=vectors,case=low_level,misalign,fit_clamp
    * - DR-10
      - In iteration 1 the m = 1 products needed psi of the final t(n-1) while
        the basis generator was busy with r(n). A further generator slot in
@@ -209,6 +211,59 @@ The findings are listed below.
        section "Clocks, resets and crossings" of the specification gives.
      - scripts/check_four_state on the synthesized netlist, and
        test=core_sweep,case=orders for the four-cycle tail
+   * - DR-22
+     - Under a continuous capture stream, a long core reset made the core half
+       raise a new flush request after every acknowledgement. cap_ready
+       reopened between the cycles and the pairs accepted then were
+       discarded, and after the release a cycle acknowledged in the reset was
+       repeated, so a block armed in the first cycle started late.
+     - high
+     - Fixed in the RTL. A core reset's flush is one cycle whose request stays
+       high until the release, and CAPTURE is held until a request is
+       acknowledged in or after the reset.
+     - test=core_reset_stream,case=defaults
+   * - DR-23
+     - A fit rejected with an a(0) small against a(1) to a(3) reported
+       saturation from the clamps of the b(i) products, which the
+       normalization runs whatever the fit check decided.
+     - low
+     - Fixed in the RTL. Those clamps set the flag only for a fit that passes.
+     - test=vectors,case=low_level,misalign,fit_clamp
+   * - DR-24
+     - After a sample reset met a core reset (the power-on order), CAPTURE was
+       held up to about 30 clk_core cycles after the releases, and a stopped
+       clk_sample prolongs the hold, so the hold had no stated bound for
+       these cases.
+     - medium
+     - The bounds are derived in section "Clocks, resets and crossings" of the
+       specification (32 clk_core cycles after a core reset alone, 40 after
+       the later release) and stated with clk_sample running.
+     - the derivation; test=core_reset_stream,case=defaults measures the short
+       core resets
+   * - DR-25
+     - The documents named different requests as the end of the CAPTURE hold,
+       and a request raised before the reset would never end it under one
+       reading.
+     - medium
+     - One rule everywhere: a request acknowledged in or after the reset,
+       whenever it was raised.
+     - test=core_reset_stream,case=defaults
+   * - DR-26
+     - When a flush cycle was ending as a core reset began, cap_ready rose for
+       three to four clk_sample cycles before the reset's flush reached the
+       sample half, and those pairs were discarded.
+     - low
+     - None in the RTL, because the sample half learns of a core reset only
+       through the request. The interface states it with pairs accepted
+       before cap_ready falls.
+     - the interface, section "Core reset alone"
+   * - DR-27
+     - A bound of 20 clk_sample cycles for cap_ready after a release is
+       exceeded under one cycle of uncertainty in each synchronizer (21.6
+       clk_sample cycles after a sample reset).
+     - low
+     - The bound is 22 clk_sample cycles, derived in the specification.
+     - the derivation; test=core_reset_stream,case=defaults measures it
 
 
 ============
@@ -220,6 +275,14 @@ The following limits remain.
 * g_lane[3].u_lane.sub_d3 is a register that no input can set, because lanes 1
   to 3 never subtract. The mutation check sets it aside by its own rule or
   lists it as a survivor, depending on the draw.
+* Three hand mutants of the core-reset flush survive every bench run. Without
+  the acknowledge term of flush_waiting, CAPTURE comes one cycle later after a
+  short core reset, and that cycle depends on a synchronizer, so the interface
+  only bounds it. Without the sample-reset terms of request_hold, the ports
+  showed the same traces (sample_reset_late), or a CAPTURE accepted early
+  after a sample reset inside a core reset whose block was stored or
+  abandoned as the 32-cycle rule after a sample reset allows
+  (sample_reset_core).
 * The four-cycle acknowledgement tail after a sample reset is reached only by
   the swept double reset of test=core_sweep,case=orders. Its margins rest on
   the analysis in the specification, section on resets and crossings.

@@ -213,14 +213,17 @@ coef_valid           core    low from just after edge 3  may rise just after edg
 coef_data            core    carries no word             as before the reset
 coef_ready           core    ignored                     as before the reset
 cap_ready            sample  low from just after edge 3  rises once the FIFO flush
-                                                         has ended
+                                                         has ended, at most 22
+                                                         clk_sample cycles after
+                                                         the release
 cap_valid, cap_data  sample  no pair accepted            accepted once cap_ready
                                                          rises
 ===================  ======  ==========================  =========================
 
 A word offered on the command port in the first cycle after rst_core_n rises is
 accepted once cmd_ready rises, and is decoded against the default
-configuration. A pair offered in the first cycle after rst_sample_n rises is
+configuration. A CAPTURE there may be held until the core reset's flush has
+reached the sample half ("dpd_adapter interface", section "Acceptance"). A pair offered in the first cycle after rst_sample_n rises is
 likewise accepted once cap_ready rises. A set that a core reset cuts short is
 never completed, and its status word is never sent, so the actuator keeps its
 active set. Pairs accepted once cap_ready is seen high at or after the fifth
@@ -375,10 +378,13 @@ listed below.
 view                    left out, and what follows from it
 ======================  ========================================================
 Liberty, SS and FF      The kit's fakeram_256x64 has a typical view only
-                        (0.70 V, 25 C), and every corner's timing uses it with
-                        a 10% derate in place of the 5% of characterized cells. The
-                        SRAM is not timed at SS or FF, so the block's closure
-                        at those corners and its SS and FF views are estimates.
+                        (0.70 V, 25 C), and every corner's timing uses it. Its
+                        delay arcs (the clock-to-output) take a 10% derate in
+                        place of the 5% of characterized cells, and its 50 ps
+                        setup and hold times are those of the typical view at
+                        every corner. The SRAM is not characterized at SS or
+                        FF, so the block's closure at those corners and its SS
+                        and FF views are estimates.
 Liberty, every corner   Functional mode only. The views have no shift-mode arcs,
                         no arcs on scan_en and scan_mode, and no power or
                         leakage. Their arcs carry the 5% derate of

@@ -151,10 +151,12 @@ change only just after a rising edge of their own clock.
 cmd_ready is computed in each cycle from the word on cmd_data, because whether
 a word is accepted depends on its opcode. It is therefore low in the first cycle
 in which a word is offered and rises one cycle later at the earliest, and it is
-low for at least one cycle after every handshake. The command port takes at most
-one word every two cycles. A word changed before its handshake would be
-accepted under the decision made for the word before it. A word that the rules
-of section "Acceptance" hold is never accepted.
+low for at least one cycle after every handshake. A word that no rule of section
+"Acceptance" holds is accepted in its second cycle, and a held word in the cycle
+after the one in which its hold ends. The command port takes at most one word
+every two cycles. A word changed before its handshake would be accepted under
+the decision made for the word before it. A word that the rules of section
+"Acceptance" hold is never accepted.
 
 
 ==============
@@ -191,6 +193,10 @@ whether or not a capture is armed. cap_ready does not depend on arming. It is
 low only while the FIFO is full, during a sample-domain reset and during a FIFO
 flush. A stream with one pair in every clk_sample cycle keeps cap_ready high.
 
+clk_sample may stop outside a sample reset. A stop acts as a gap in cap_valid, a
+FIFO flush ends after the clock returns, and an adaptation on a complete block
+does not need it.
+
 Block contents
 ==============
 
@@ -198,7 +204,8 @@ While no capture is armed, the pairs that leave the FIFO are discarded. Once a
 CAPTURE packet is accepted, the next N + D + 3 pairs that leave the FIFO form the
 block. A pair accepted on the capture port after the CAPTURE handshake is always
 stored, up to the count. A pair accepted 16 or more clk_core cycles before the
-handshake is never part of the new block. A pair accepted in between may or may
+handshake (from the clk_sample edge of its transfer to the clk_core edge of the
+handshake) is never part of the new block. A pair accepted in between may or may
 not be, and the order is free. A sender that needs a defined block therefore
 starts the block after the CAPTURE handshake. With a continuous stream the block
 is always N + D + 3 consecutive pairs.
@@ -289,13 +296,22 @@ until its status word is accepted. The packets are accepted as follows.
   core reset. It changes only the staging copy.
 * CAPTURE is held while a capture is in progress, and while an adaptation is
   running until its target pass has ended, because that pass makes the last read
-  of the reference buffer. Otherwise it is accepted. The block record then takes
-  the chain from the packet and N and D from the staging copy, and the previous
-  block is discarded.
+  of the reference buffer. An adaptation answered by a status word alone holds
+  CAPTURE until that word is accepted. After a core reset, CAPTURE is also held
+  until the core half of the FIFO sees a flush request acknowledged in or after
+  the reset. While clk_sample runs, the hold ends at most 32 clk_core cycles
+  after rst_core_n rises, or, where a sample reset meets the core reset, at
+  most 40 clk_core cycles after the later of the two releases. After a core
+  reset of 32 clk_core cycles or more without a sample reset, it has ended
+  before cmd_ready can rise. Otherwise CAPTURE is accepted. The block record
+  then takes the chain from the packet and N and D from the staging copy, and
+  the previous block is discarded.
 * ADAPT is held while an adaptation is running or a capture is in progress.
-  Otherwise it is accepted. With a complete block the adaptation starts, and its
-  working copy takes chain, N and D from the block record and P, M, K, S, mu and
-  s from the staging copy. It uses only those until its status word is
+  Otherwise it is accepted. An ADAPT held only by a capture in progress is
+  accepted at most 8 clk_core cycles after the last pair of that capture's block
+  is accepted on the capture port. With a complete block the adaptation starts,
+  and its working copy takes chain, N and D from the block record and P, M, K,
+  S, mu and s from the staging copy. It uses only those until its status word is
   accepted. Without a complete block the request is answered with a status word
   alone (section "Status word" gives its fields).
 * The stream is processed in order, so a held packet holds every packet behind
@@ -330,7 +346,8 @@ The outcome of each packet in each state of the block is listed below.
      - accepted, the capture keeps its own N and D
      - held
      - held
-   * - adaptation, from set-up to the end of the target pass
+   * - adaptation, from set-up to the end of the target pass, or until a status
+       word sent alone is accepted
      - accepted, the adaptation keeps its working copy
      - held
      - held
@@ -342,6 +359,10 @@ The outcome of each packet in each state of the block is listed below.
      - not accepted
      - not accepted
      - not accepted
+   * - after a core reset, until the sample half acknowledges its flush request
+     - accepted
+     - held
+     - accepted, status word with no_block
 
 The following cases follow from those rules.
 
@@ -412,9 +433,10 @@ bit  flag          set when
 1    no_block      the request found no complete block
 2    diag_floor    the row of an enabled term was skipped under the floor
 3    fit_rejected  the fit check rejected the model
-4    saturation    a clamp named in the specification's numerics changed a
-                   value
-5    config_error  a word was dropped between the previous ADAPT and this one
+4    saturation    one of the clamps that the specification's numerics tie to
+                   this flag changed a value (Gn, cn, b(i) except b(0), the
+                   update of t, w')
+5    config_error  a word was dropped since the previous ADAPT or core reset
 ===  ============  ===========================================================
 
 The residual peak is the largest difference per part between the scaled target
@@ -458,7 +480,11 @@ handshake outputs of the domain forced low     just after edge 3 of the assertio
 logic of the domain held in reset              from just after edge 4
 logic released and outputs no longer forced    just after edge 4 of the release
 cmd_ready and coef_valid may rise again        just after edge 5, at the earliest
-cap_ready rises again                          once the FIFO flush has ended
+cap_ready rises again                          once the FIFO flush has ended,
+                                               at most 22 clk_sample cycles after
+                                               the release (the later release
+                                               where both resets are asserted
+                                               together)
 =============================================  ==================================
 
 So no transfer completes in a domain from edge 4 of the assertion until its
@@ -482,13 +508,15 @@ A reset of clk_core's domain has the following effects.
 * A running adaptation and a capture in progress are abandoned. The block
   record is cleared, so no complete block remains and the chain reads 0.
 * The staging copy returns to the defaults and config_error is cleared.
-* Both FIFO halves are flushed. cap_ready goes low for the flush, and whether it
-  falls before or after the command port closes is free. Pairs accepted before
-  cap_ready falls are discarded.
-* A flush cycle acknowledged while the core reset lasts is repeated. Between two
-  cycles cap_ready can reopen for a few clk_sample cycles, and pairs accepted
-  then may be discarded by the next cycle. A block armed after the reset
-  therefore starts with the first pair accepted after the last flush cycle.
+* Both FIFO halves are flushed, in one flush cycle. cap_ready falls when the
+  sample half sees the reset's flush request, a few clk_sample cycles after the
+  core logic enters reset (after the release, for a reset of a few cycles), and
+  whether it falls before or after the command port closes is free. It stays
+  low until the core logic has been released and the flush has ended, so no
+  pair is accepted between its fall and the release. Pairs accepted before
+  cap_ready falls are discarded. If an earlier flush cycle is ending as the core
+  reset begins, cap_ready can rise for up to six clk_sample cycles before it
+  falls for the reset's flush, and the pairs accepted then are discarded too.
 * The sample domain is not reset otherwise.
 
 Sample reset alone
@@ -504,7 +532,9 @@ A reset of clk_sample's domain has the following effects.
   still high just after such a pulse may be discarded.
 * Both FIFO halves are flushed.
 * A capture in progress is abandoned. The block record keeps its chain, and the
-  next ADAPT is answered with no_block and that chain.
+  next ADAPT is answered with no_block and that chain. A block whose last pair
+  is accepted at edges 1 to 3 of the assertion may complete or be abandoned,
+  and a following ADAPT shows which through no_block.
 * A complete block, a running adaptation, the command port and the output
   stream are not affected.
 * A CAPTURE accepted while rst_sample_n is low, or up to 32 clk_core cycles
@@ -516,9 +546,8 @@ First cycle after a reset
 
 After a core reset, a command word offered in the first cycle after rst_core_n
 rises is accepted once cmd_ready rises, and is decoded against the defaults. A
-CAPTURE there arms a capture whose block starts with the first pair accepted
-after the last flush cycle. An ADAPT there is answered with no_block and
-chain 0.
+CAPTURE there stores every pair accepted after its handshake, up to the count,
+like any other. An ADAPT there is answered with no_block and chain 0.
 
 After a sample reset, a pair offered in the first clk_sample cycle after
 rst_sample_n rises is accepted once cap_ready rises. It is stored as the first

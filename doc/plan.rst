@@ -53,6 +53,25 @@ rtl/dpd_update.v            The lanes' 40-bit load value is a register
                             path: ``u_update/load_source_d3[1]`` through the
                             40-bit load select to
                             ``g_lane[0].u_lane/acc_im[37]``.
+rtl/dpd_capture.v           In a core reset the flush request stays high once
+                            acknowledged until the core logic is released, so
+                            the core reset's flush is one cycle. With
+                            rtl/dpd_sequencer.v and rtl/dpd_adapter.v, the
+                            new output ``flush_waiting`` (sequencer input
+                            ``capture_flushing``) holds CAPTURE until a
+                            flush request is acknowledged in or after the
+                            reset. Testbench
+                            test ``core_reset_stream``, which failed before
+                            the change: pairs were accepted while the core
+                            logic was in reset, and a block started later
+                            than the first pair accepted after the CAPTURE
+                            handshake.
+rtl/dpd_update.v            The saturation flag takes the clamps of the
+                            coefficient results only while ``fit_rejected``
+                            is clear, because the b(i) products of the
+                            normalization run after the fit check whatever
+                            its outcome. Vectors test, case ``fit_clamp``:
+                            status flags 0x1C against the model's 0x0C.
 ==========================  ==================================================
 
 
@@ -606,8 +625,9 @@ clk_sample clocks only the write side of the capture FIFO, its synchronizers,
 the sample-domain reset and cap_ready. Everything else, the 18 macros included,
 is on clk_core. The two clocks are asynchronous.
 
-Every flop has a synchronous reset, because the ASAP7 scan flops have no
-asynchronous one. Each reset is synchronized in its own domain for assertion and
+Every reset is synchronous, because the ASAP7 scan flops have no asynchronous
+one, and flops that need no reset have none (the FIFO's write pointer is
+cleared only by the flush request). Each reset is synchronized in its own domain for assertion and
 for release. In dpd_reset, rst_X_n passes a two-flop synchronizer and one more
 stage register. port_reset_X is registered from the OR of the synchronizer
 output and the stage, and logic_reset_X is registered from the stage. The port
@@ -632,23 +652,59 @@ scan chains.
 A flush is one four-phase cycle of a request from the core half and an
 acknowledgement from the sample half. The core half stops popping and holds its
 read pointer at zero from a core reset or a sample reset seen in clk_core until
-one cycle after a counted cycle has ended. The sample half holds its write
-pointer at zero and cap_ready low while it sees the request, and after its own
-reset it also keeps cap_ready low until it has acknowledged a request.
+one cycle after a counted cycle has ended. It raises the request only while it
+sees no acknowledgement. The sample half holds its write pointer at zero and
+cap_ready low while it sees the request, and after its own reset it also keeps
+cap_ready low until it has acknowledged a request.
 
-Both halves count the same cycle. While its port reset is asserted and for
-four clk_sample cycles after it, the sample half holds its acknowledgement high
+In a core reset with no sample reset seen in clk_core, the core half keeps an
+acknowledged request high until the core logic is released, so the core reset's
+flush is one cycle, and the write pointer stays at zero from the sample half's
+first sight of the request until after the release.
+A core reset shorter than the request's way to the sample half ends before that
+half has cleared its write pointer, and pairs accepted until then are
+discarded. The core half therefore holds CAPTURE (flush_waiting of dpd_capture,
+capture_flushing of dpd_sequencer) from the core reset until it sees a request
+acknowledged in or after the reset, so a CAPTURE accepted after a core reset
+stores every pair accepted after its handshake.
+
+Both halves count the same cycle. While its port reset is asserted and for four
+clk_sample cycles after it, the sample half holds its acknowledgement high
 without counting it. That gives every handshake flop a defined value after a
-reset and makes the core half drop any request it had in flight. The four
-cycles let such a stale request leave the sample half's synchronizer before
-the acknowledgement may fall (margin 3 x 2,034.505 - 4 x 904.224 ps, about
-2.5 ns). The core half keeps its flush start one core cycle past the end of the
-sample reset seen in clk_core, so the forced acknowledgement is never counted
-there either (margin 2,034.505 - 904.224 ps, about 1.13 ns), and it repeats a
-cycle only when the sample half did not count it. These margins assume one
-cycle of uncertainty in each synchronizer and rely on clk_sample being slower
-than clk_core. Both domains must be reset once after power-up. The behaviour
-seen at the ports is given in "dpd_adapter interface", section "Resets".
+reset and makes the core half drop any request it had in flight, since the core
+half drops an acknowledged request while it sees a sample reset, in a core
+reset too. The four cycles let such a stale request leave the sample half's
+synchronizer before the acknowledgement may fall (margin 3 x 2,034.505 - 4 x
+904.224 ps, about 2.5 ns). The core half keeps its flush start one core cycle
+past the end of the sample reset seen in clk_core, so the forced
+acknowledgement is never counted there either (margin 2,034.505 - 904.224 ps,
+about 1.13 ns), and it repeats a cycle only when the sample half did not count
+it. These margins assume one cycle of uncertainty in each synchronizer and rely
+on clk_sample being slower than clk_core. Both domains must be reset once after
+power-up. The behaviour seen at the ports is given in "dpd_adapter interface",
+section "Resets".
+
+The bounds that the interface gives for the flush follow from the steps below,
+with clk_sample running. Each crossing takes at most three cycles of the
+receiving clock and the register that acts on it one more, so a step across
+the domains costs 4 Ts or 4 Tc (Ts = 2,034.505 ps, Tc = 904.224 ps). A reset's
+logic is released at most 5 cycles of its clock after its input rises, the
+logic of the shortest core reset starts at most 4 Tc after rst_core_n rises,
+and the forced acknowledgement falls at most 5 Ts after the sample logic's
+release.
+
+=============================================  ===============================  ==========
+bound                                          worst case                       limit
+=============================================  ===============================  ==========
+cap_ready high after a sample reset            10 Ts + 4 Tc + 4 Ts + 4 Tc +     22 Ts
+                                               4 Ts = 43.9 ns = 21.6 Ts
+cap_ready high after a core reset, an earlier  4 Tc + 4 Ts + 4 Tc + 4 Ts +      22 Ts
+flush cycle ending as it begins                4 Tc + 4 Ts = 35.3 ns = 17.3 Ts
+CAPTURE hold after a core reset alone          4 Tc + 4 Ts + 4 Tc + 4 Ts +      32 Tc
+                                               3 Tc = 26.2 ns = 29.0 Tc
+CAPTURE hold after the later release, a        10 Ts + 4 Tc + 4 Ts + 3 Tc =     40 Tc
+sample reset meeting the core reset            34.8 ns = 38.5 Tc
+=============================================  ===============================  ==========
 
 The signals that cross between the domains are listed below. Nothing else
 crosses. Arming is done in the core domain, which counts the pairs it pops, so

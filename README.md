@@ -16,7 +16,8 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 message names it). Its figures come from the twelfth pass: `make signoff
 FLOW_THREADS=10` run as one invocation in a fresh clone of commit 93655f9
 with an empty build folder ended in **SIGNOFF PASS** (28 passed) and every
-own check passed: setup +13.0 ps at SS, hold +6.0 ps at FF, check_clock
+own check passed: setup +13.0 ps at SS and hold +6.0 ps at FF (both
+estimates, from the SRAM's typical-only view), check_clock
 344.0 ps, check_coef_hold +9.2 ps at FF, check_vt 6.66%, 32 scan chains of
 9,750 flops, IR 2.84%, 107.09 mW (runs/twelfth_pass.rst). In the project
 tree on the same build folder, `signoff run signoff/dpd_adapter.toml
@@ -54,11 +55,11 @@ extraction; its sign-off figures are those of that run and of the
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 904.224 ps | met, WNS +13.0 ps (guard band +10 ps) | twelfth pass, sign-off |
-| core clock, TT and FF | 904.224 ps | met (+140.6 ps, +173.2 ps) | twelfth pass, sign-off |
+| core clock, SS 0.63 V 100 C | 904.224 ps | met, WNS +13.0 ps, an estimate (guard band +10 ps) | twelfth pass, sign-off |
+| core clock, TT and FF | 904.224 ps | met (+140.6 ps, +173.2 ps, the FF figure an estimate) | twelfth pass, sign-off |
 | sample clock | 2034.505 ps | met | twelfth pass, sign-off |
-| hold, every corner and mode | 8 ps uncertainty | met: +6.1 ps at SS, +7.9 ps at TT, +6.0 ps at FF (guard band +3 ps) | twelfth pass, sign-off |
-| shift mode, 100 MHz | 10 ns | met (setup +6.45 ns, hold as in func) | twelfth pass, sign-off |
+| hold, every corner and mode | 8 ps uncertainty | met: +6.1 ps at SS (estimate), +7.9 ps at TT, +6.0 ps at FF (estimate, guard band +3 ps) | twelfth pass, sign-off |
+| shift mode, 100 MHz | 10 ns | met (setup +6.45 ns at SS, an estimate, hold as in func) | twelfth pass, sign-off |
 | core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 344.0 ps; port registers 307.2 ps to 331.4 ps | scripts/check_clock, twelfth pass |
 | coefficient writes at the actuators' flops | hold met at SS and FF | +48.1 ps at SS, +9.2 ps at FF | scripts/check_coef_hold, twelfth pass |
 | port registers near their mean arrival | 45.2 ps (5% of the period) | 22.1 ps at SS | twelfth pass, sign-off |
@@ -77,8 +78,11 @@ extraction; its sign-off figures are those of that run and of the
 ## Status
 
 The RTL is frozen at commit 8bc1aeb (doc/plan.rst); a later RTL change needs a
-reason from a report, a review or a failing test. One change has been made since,
-listed in doc/plan.rst with the report line that called for it.
+reason from a report, a review or a failing test. The changes made since are
+listed in doc/plan.rst, each with the report line or failing test that called
+for it. The last two (the core reset's FIFO flush and the saturation flag of
+a rejected fit) came after release 1.1 and have not yet been laid out: the
+figures in this file are release 1.1's, on the RTL before them.
 
 Closed: the specification, the bit-exact and cycle-exact reference model, the
 full RTL, the testbench, and the implementation to a signed GDS.
@@ -177,9 +181,14 @@ The design is larger than planned (about 100,000 cells against about
 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
 half-sample feedback misalignment at the workload's bandwidth
 (doc/convergence.rst). The design is flat, so the requirement for flat timing
-across a hierarchy does not apply. The Liberty views at SS and FF rest on
-the SRAM's typical-only view, so their figures are estimates. Earlier
-passes and their misses are in runs/runs.rst and the records beside it.
+across a hierarchy does not apply. The kit's fakeram_256x64 has a typical
+view only, and every corner's timing uses it. Its delay arcs (the
+clock-to-output) take a 10% derate, and its 50 ps setup and hold times are
+those of the typical view at every corner. The setup and hold figures at SS
+and FF and the Liberty views at those corners are therefore estimates, and
+the worst hold path at FF ends on an SRAM input (u_mem_bas5, wd_in[26]).
+Earlier passes and their misses are in runs/runs.rst and the records beside
+it.
 
 `make ci` (.ci/run) passed from a fresh clone of commit 93655f9 with an
 empty HOME in about 27 minutes on this machine, beside the twelfth pass's
