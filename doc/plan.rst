@@ -1167,6 +1167,19 @@ asks only for about 339 ps, so the SS requirement rests on that growth, and
 scripts/check_coef_hold judges both corners. The ninth pass, the first built
 with the -75 ps delay, meets both (runs/ninth_pass.rst).
 
+The -75 ps rests on the gap between the mean register arrival and the
+actuators' latency, which follows the latest arrival. The fourteenth pass's
+tree lies lower at its mean against its latest arrival, and its net ECO left
+21 ports short at FF, by up to 8.1 ps (runs/fourteenth_pass.rst). A
+coefficient port ECO (flow/scripts/coef_eco.tcl) therefore follows the net
+ECO. It runs scripts/check_coef_hold on the net ECO's extracted wires and, in
+its own session, lowers the ports' minimum output delay until each port's
+hold slack at FF equals its margin to the requirement less the 3 ps hold
+band. The net ECO's hold buffer step then puts a BUFx2 of the slowest flavour
+in front of each port still short, and only the changed nets are routed
+again. A port that stays short after the new wires are extracted stops the
+stage.
+
 Guard bands
 ===========
 

@@ -28,7 +28,7 @@ export FLOW_SETUP_REPAIR ?= -repair_tns 100
 # paths only.
 export FLOW_ROUTE_SETUP_REPAIR ?= -repair_tns 0 -max_iterations 300 -skip_last_gasp
 
-.PHONY: cts shift_hold route vt_eco net_eco final views picture-clock picture-final \
+.PHONY: cts shift_hold route vt_eco net_eco coef_eco final views picture-clock picture-final \
         check-clock check-coef-hold check-vt check-four-state check-scan check-cases
 
 # =============================================================
@@ -106,12 +106,31 @@ $(eval $(call stage,14_net_eco,$(BUILD)/13_vt_eco.odb,net_eco,$(FLOW_DONT_USE) $
 net_eco: $(BUILD)/14_net_eco.odb
 
 # =============================================================
+# Coefficient port ECO
+# =============================================================
+# Hold of the coef ports at the actuators' flops (flow/scripts/coef_eco.tcl):
+# scripts/check_coef_hold measures the requirement at FF on the net ECO's
+# extracted wires, and each port short of it by less than
+# FLOW_COEF_HOLD_GUARD (the implementation's hold guard band at FF) gets
+# the net ECO's hold buffer, of the slowest flavour, in front of it. Only
+# the changed nets are routed again, and a further pass, up to
+# FLOW_COEF_PASSES, buffers on the new wires while a port is short. The SDC's -75 ps minimum output delay
+# approximates the gap to the actuators' clock, and a tree whose mean
+# arrival lies lower against its latest one leaves the ports short.
+export FLOW_COEF_HOLD_GUARD ?= 3
+export FLOW_COEF_PASSES     ?= 3
+export FLOW_COEF_SPEF        = $(BUILD)/15_coef_eco_input.spef
+
+$(eval $(call stage,15_coef_eco,$(BUILD)/14_net_eco.odb,coef_eco,$(FLOW_DONT_USE) $(FLOW_COEF_HOLD_GUARD) $(FLOW_COEF_PASSES) $(FLOW_NET_HOLD_BUFFER) $(FLOW_NET_SETUP_MARGIN) $(FLOW_MIN_LAYER) $(FLOW_MAX_LAYER),$(BACKEND_COMMON) flow/scripts/parasitics.tcl flow/scripts/extract.tcl flow/scripts/routing.tcl flow/scripts/vt_steps.tcl flow/scripts/net_steps.tcl scripts/check_coef_hold scripts/coef_hold.tcl))
+coef_eco: $(BUILD)/15_coef_eco.odb
+
+# =============================================================
 # Final database, netlist, parasitics and GDS
 # =============================================================
-# The final stage reads the net ECO's database. FINAL_SOURCE =
-# $(BUILD)/13_vt_eco.odb takes the threshold ECO's instead, and
-# $(BUILD)/12_route.odb the route stage's.
-FINAL_SOURCE ?= $(BUILD)/14_net_eco.odb
+# The final stage reads the coefficient port ECO's database. FINAL_SOURCE =
+# $(BUILD)/14_net_eco.odb takes the net ECO's instead, $(BUILD)/13_vt_eco.odb
+# the threshold ECO's, and $(BUILD)/12_route.odb the route stage's.
+FINAL_SOURCE ?= $(BUILD)/15_coef_eco.odb
 $(FINAL)/$(DESIGN).gds: $(FINAL_SOURCE) flow/scripts/final.tcl flow/scripts/parasitics.tcl flow/scripts/stream_gds.py $(BACKEND_COMMON) constraints/func.sdc
 	@mkdir -p $(LOGS) $(REPORTS)
 	rm -rf $(FINAL).partial
