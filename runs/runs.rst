@@ -59,6 +59,14 @@ pass13B    b6a2c4f  clock tree        -1.79      -0.004       -3.54 fast   n/a  
 pass13B    b6a2c4f  global route      -27.16     n/a          +9.80 fast   0         n/a    n/a           thirteenth_pass.rst
 pass13B    b6a2c4f  routed            -53.6      n/a          -23.8 slow   n/a       0      n/a           thirteenth_pass.rst
 pass13B    b6a2c4f  threshold ECO     -12.2      n/a          -9.2 fast    n/a       n/a    n/a           thirteenth_pass.rst
+pass14     c49d633  clock tree        -1.47      -0.011       +4.65 fast   n/a       n/a    n/a           fourteenth_pass.rst
+pass14     c49d633  global route      -22.86     n/a          +10.0 fast   0         n/a    n/a           fourteenth_pass.rst
+pass14     c49d633  routed            -61.8      n/a          -1.19 slow   n/a       0      n/a           fourteenth_pass.rst
+pass14     c49d633  threshold ECO     -3.1       n/a          +1.68 slow   n/a       n/a    n/a           fourteenth_pass.rst
+pass14     c49d633  net ECO (2 pass)  +13.26     n/a          +6.09 fast   n/a       n/a    n/a           fourteenth_pass.rst
+pass14     c49d633  sign-off (net)    +13.3      0.0          +5.6 TT      0         0      15,357        fourteenth_pass.rst
+pass14     c49d633  coef ECO (2)      +13.26     n/a          +6.09 fast   n/a       0      n/a           fourteenth_pass.rst
+pass14     c49d633  sign-off          +13.3      0.0          +5.6 TT      0         0      15,360        fourteenth_pass.rst
 =========  =======  ================  =========  ===========  ===========  ========  =====  ============  ==============================
 
 pass10 ended in SIGNOFF PASS but failed the own check scripts/check_clock
@@ -82,3 +90,10 @@ the tree stage, a slew margin in the net ECO), from the twelfth pass's
 stages 1 to 7; it stopped after the threshold ECO. The history_preload
 path went from -92.9 to +28.1 ps routed, and the routed worst is the lane
 multiplier class (runs/thirteenth_pass.rst).
+
+pass14 (RTL c49d633, the twelfth pass's flow) ran ``make views`` in a fresh
+clone with an empty build folder; its first sign-off run passed but
+scripts/check_coef_hold failed at FF (-8.1 ps). A coefficient port ECO
+(stage 15_coef_eco) closed it, and ``make signoff`` on the same build
+folder then ended in SIGNOFF PASS with every own check passing
+(runs/fourteenth_pass.rst). Its ``--record`` run wrote runs/signoff.csv.

@@ -12,28 +12,27 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 ![routed layout](runs/layout.png)
 
-**Release 1.1** is the commit that lands the twelfth pass's record run (its
-message names it). Its figures come from the twelfth pass: `make signoff
-FLOW_THREADS=10` run as one invocation in a fresh clone of commit 93655f9
-with an empty build folder ended in **SIGNOFF PASS** (28 passed) and every
-own check passed: setup +13.0 ps at SS and hold +6.0 ps at FF (both
-estimates, from the SRAM's typical-only view), check_clock
-344.0 ps, check_coef_hold +9.2 ps at FF, check_vt 6.66%, 32 scan chains of
-9,750 flops, IR 2.84%, 107.09 mW (runs/twelfth_pass.rst). In the project
-tree on the same build folder, `signoff run signoff/dpd_adapter.toml
---record` ended in SIGNOFF PASS (28 passed, lock among them) and wrote
-runs/signoff.csv, and a `--release` run then ended in SIGNOFF PASS (29
-passed, lock and record among them, nothing open); runs/layout.png is that
-GDS. The twelfth pass's flow adds to the ninth pass's the lanes' load value
-registered a cycle ahead in rtl/dpd_update.v (no cycle moved; doc/plan.rst
-names the report line), LVT clock gates, a clock trim and a capacitance
-step in the net ECO. Commits on main after release 1.1 change only records
-and documents unless they say otherwise.
+The layout on main is the **fourteenth pass** (runs/fourteenth_pass.rst),
+of the RTL with the core-reset flush and saturation repairs. `make views
+FLOW_THREADS=10` ran as one invocation in a fresh clone of commit c49d633
+with an empty build folder; `make signoff FLOW_THREADS=10
+SIGNOFF_FLAGS=--record` then ran in the project tree on that build folder,
+with the coefficient port ECO added after a first sign-off run failed
+scripts/check_coef_hold at FF (-8.1 ps), and ended in **SIGNOFF PASS** (28
+passed, lock among them) with every own check passing: setup +13.3 ps at SS
+and hold +6.1 ps at FF (both estimates, from the SRAM's typical-only view),
+check_clock 341.7 ps, check_coef_hold +3.6 ps at FF, check_vt 7.41%, 32
+scan chains of 9,751 flops, IR 2.83%, 107.2 mW. runs/signoff.csv and
+runs/layout.png come from that run.
+
+Release 1.1 is the commit that lands the twelfth pass's record run (its
+message names it), on the RTL before the two repairs, with the flow of
+commit 93655f9 (runs/twelfth_pass.rst).
 
 Release 1.0 is commit e721c35, from the ninth pass (a fresh clone of commit
 9f05dcb; runs/ninth_pass.rst).
 
-After routing, two scripted ECO stages run on the routed
+After routing, three scripted ECO stages run on the routed
 database. A threshold ECO (flow/scripts/vt_eco.tcl) swaps cells only
 between threshold flavours of equal outline, so it keeps every routed wire.
 A net ECO (flow/scripts/net_eco.tcl) then buffers the few nets over the
@@ -41,84 +40,92 @@ slew limit or near a driver's capacitance limit, gives the capturing registers o
 buffer of their own (useful skew), sizes path cells and buffers the
 endpoints short of hold, in fill sites of their own rows, routes only the
 nets it changed, and repeats on the extracted new wires until the guard
-bands of doc/plan.rst are met. signoff/pending is empty. The hand-off views
+bands of doc/plan.rst are met. A coefficient port ECO
+(flow/scripts/coef_eco.tcl) last buffers each coef port that arrives less
+than 3 ps after the actuators' hold requirement at FF, as
+scripts/check_coef_hold measures it. signoff/pending is empty. The hand-off views
 and their use at the chip top are described in doc/integration.rst.
 
 ## Targets and results
 
 The targets are the specification's (doc/plan.rst); the measured figures name
-the run that gave them. "Twelfth pass" is runs/twelfth_pass.rst: `make
-signoff FLOW_THREADS=10` as one invocation in a fresh clone of commit
-93655f9 (RTL as b6a2c4f) with an empty build folder, with sign-off's own
-extraction; its sign-off figures are those of that run and of the
-`--record` run on the same build folder, which gave the same ones.
+the run that gave them. "Fourteenth pass" is runs/fourteenth_pass.rst:
+`make views FLOW_THREADS=10` as one invocation in a fresh clone of commit
+c49d633 with an empty build folder, the coefficient port ECO, and `make
+signoff FLOW_THREADS=10 SIGNOFF_FLAGS=--record` on that build folder in the
+project tree, with sign-off's own extraction.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 904.224 ps | met, WNS +13.0 ps, an estimate (guard band +10 ps) | twelfth pass, sign-off |
-| core clock, TT and FF | 904.224 ps | met (+140.6 ps, +173.2 ps, the FF figure an estimate) | twelfth pass, sign-off |
-| sample clock | 2034.505 ps | met | twelfth pass, sign-off |
-| hold, every corner and mode | 8 ps uncertainty | met: +6.1 ps at SS (estimate), +7.9 ps at TT, +6.0 ps at FF (estimate, guard band +3 ps) | twelfth pass, sign-off |
-| shift mode, 100 MHz | 10 ns | met (setup +6.45 ns at SS, an estimate, hold as in func) | twelfth pass, sign-off |
-| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 344.0 ps; port registers 307.2 ps to 331.4 ps | scripts/check_clock, twelfth pass |
-| coefficient writes at the actuators' flops | hold met at SS and FF | +48.1 ps at SS, +9.2 ps at FF | scripts/check_coef_hold, twelfth pass |
-| port registers near their mean arrival | 45.2 ps (5% of the period) | 22.1 ps at SS | twelfth pass, sign-off |
-| slew | 320 ps | met, no pin over; worst 319.5 ps at SS (_846_/A1) | twelfth pass, sign-off |
-| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, twelfth pass |
-| count against the reference model | equal | 35,817 = 35,817 | bench, twelfth pass |
-| size | about 50,000 cells, ceiling 100,000 | 99,414 cells at synthesis, buffers and ties aside (sign-off; 99,652 with them), 116,706 in the final netlist | twelfth pass |
-| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, twelfth pass |
-| SLVT share | at most 28% of cells | 6.66% | scripts/check_vt, twelfth pass |
-| outline | 3:2, 52% starting utilization; die at most 51,460 um2 | core 271.35 x 180.90 um, die 51,459.7 um2, 57.4% after routing | twelfth pass, sign-off |
-| static IR drop | at most 3% per rail | 2.84% on the worse rail | twelfth pass, sign-off |
-| power, workload at TT | none | 107.1 mW | twelfth pass, sign-off |
-| DRC | clean | no judged rule broken (258 rules; one draw, no `--seed` repeats) | twelfth pass, sign-off |
-| LVS | clean | clean (metal traced to cell pins, no device extraction) | twelfth pass, sign-off |
+| core clock, SS 0.63 V 100 C | 904.224 ps | met, WNS +13.3 ps, an estimate (guard band +10 ps) | fourteenth pass, sign-off |
+| core clock, TT and FF | 904.224 ps | met (+135.7 ps, +201.9 ps, the FF figure an estimate) | fourteenth pass, sign-off |
+| sample clock | 2034.505 ps | met | fourteenth pass, sign-off |
+| hold, every corner and mode | 8 ps uncertainty | met: +6.3 ps at SS (estimate), +5.6 ps at TT, +6.1 ps at FF (estimate, guard band +3 ps) | fourteenth pass, sign-off |
+| shift mode, 100 MHz | 10 ns | met (setup +6.37 ns at SS, an estimate, hold as in func) | fourteenth pass, sign-off |
+| core clock insertion | at most 350 ps (port registers 300 ps to 350 ps) | 341.7 ps; port registers 300.1 ps to 311.6 ps | scripts/check_clock, fourteenth pass |
+| coefficient writes at the actuators' flops | hold met at SS and FF | +60.6 ps at SS, +3.6 ps at FF (estimates) | scripts/check_coef_hold, fourteenth pass |
+| port registers near their mean arrival | 45.2 ps (5% of the period) | 20.4 ps at SS | fourteenth pass, sign-off |
+| slew | 320 ps | met, no pin over; worst 319.4 ps at SS (u_window/_10727_/A1) | fourteenth pass, sign-off |
+| adaptation, N 256, K 4, 4 lanes | at most 36,000 cycles | 35,817 | bench, fourteenth pass |
+| count against the reference model | equal | 35,817 = 35,817 | bench, fourteenth pass |
+| size | about 50,000 cells, ceiling 100,000 | 99,353 cells at synthesis, buffers and ties aside (sign-off; 99,591 with them), 116,779 in the final netlist | fourteenth pass |
+| withdrawn 256x128 shape | none in any netlist | none | scripts/check_shapes, fourteenth pass |
+| SLVT share | at most 28% of cells | 7.41% | scripts/check_vt, fourteenth pass |
+| outline | 3:2, 52% starting utilization; die at most 51,460 um2 | core 271.35 x 180.90 um, die 51,459.7 um2, 57.5% after routing | fourteenth pass, sign-off |
+| static IR drop | at most 3% per rail | 2.83% on the worse rail | fourteenth pass, sign-off |
+| power, workload at TT | none | 107.2 mW | fourteenth pass, sign-off |
+| DRC | clean | no judged rule broken (258 rules; one draw, no `--seed` repeats) | fourteenth pass, sign-off |
+| LVS | clean | clean (metal traced to cell pins, no device extraction) | fourteenth pass, sign-off |
 
 ## Status
 
 The RTL is frozen at commit 8bc1aeb (doc/plan.rst); a later RTL change needs a
 reason from a report, a review or a failing test. The changes made since are
 listed in doc/plan.rst, each with the report line or failing test that called
-for it. The last two (the core reset's FIFO flush and the saturation flag of
-a rejected fit) came after release 1.1 and have not yet been laid out: the
-figures in this file are release 1.1's, on the RTL before them.
+for it.
 
 Closed: the specification, the bit-exact and cycle-exact reference model, the
 full RTL, the testbench, and the implementation to a signed GDS.
-`make signoff FLOW_THREADS=10`, run as one invocation in a fresh clone of
-commit 93655f9 with an empty build folder, ran kit set-up, synthesis, every
-stage, the GDS, the views, the whole sign-off run and the own checks in
-6 h 9 min on this machine and returned 0 (runs/twelfth_pass.rst). The
-sign-off run ended in SIGNOFF PASS (28 passed): design, bench, coverage,
-mutants, gatesim (the 12 runs on the synthesized and the final netlist),
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-lvs, drc, ir, clocks, parasitics, electrical, slack, corners, sdc,
-constrained, exceptions, power and goals passed; frozen, antenna, rebuilt,
-levels and faults had nothing to judge (the configuration has no sections
-for them), and lock has nothing to compare in a clone outside the project's
-tree. The own checks on its final netlist: scripts/check_clock (344.0 ps,
-port registers 307.2 ps to 331.4 ps), scripts/check_coef_hold (+48.1 ps
-at SS, +9.2 ps at FF), scripts/check_scan (32 chains, 9,750 flops, longest
-308), scripts/check_four_state and scripts/check_vt (6.66%) pass, and
-`make check-cases` showed each own check failing on its bad input in
-tests/cases. In the project tree on the same build folder, a `--record` run
-wrote runs/signoff.csv (SIGNOFF PASS, lock passed) and a `--release` run
-ended in SIGNOFF PASS (29 passed, lock and record among them, nothing
-open).
+`make views FLOW_THREADS=10`, run as one invocation in a fresh clone of
+commit c49d633 with an empty build folder, ran kit set-up, synthesis, every
+stage to the net ECO, the GDS and the views in 2 h 28 min on this machine
+and returned 0. In the project tree on that build folder, `make signoff
+FLOW_THREADS=10 SIGNOFF_FLAGS=--record` rebuilt nothing, and its sign-off
+run ended in SIGNOFF PASS, but scripts/check_coef_hold failed at FF (21 of
+65 ports early, worst -8.1 ps). With the coefficient port ECO added (stage
+15_coef_eco, 50 min), the same command ran the final database, the views,
+the whole sign-off run and the own checks in 33 min and returned 0
+(runs/fourteenth_pass.rst). The sign-off run ended in SIGNOFF PASS (28
+passed): lock, design, bench, coverage, mutants, gatesim (the 12 runs on
+the synthesized and the final netlist), size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, lvs, drc, ir, clocks,
+parasitics, electrical, slack, corners, sdc, constrained, exceptions, power
+and goals passed; frozen, antenna, rebuilt, levels and faults had nothing
+to judge (the configuration has no sections for them), and record wrote
+runs/signoff.csv. The own checks on its final netlist:
+scripts/check_clock (341.7 ps, port registers 300.1 ps to 311.6 ps),
+scripts/check_coef_hold (+60.6 ps at SS, +3.6 ps at FF),
+scripts/check_scan (32 chains, 9,751 flops, longest 308),
+scripts/check_four_state and scripts/check_vt (7.41%) pass, and `make
+check-cases` showed each own check failing on its bad input in
+tests/cases. The layout was not made as one invocation from an empty
+folder, since the coefficient port ECO came after the first sign-off run;
+its stages up to the net ECO are that clean run's, and make rebuilt none
+of them by content.
 
-Open, and weak points of the signed run (runs/twelfth_pass.rst and the
+Open, and weak points of the signed run (runs/fourteenth_pass.rst and the
 records it names):
 
 - The placement, tree and global-route estimates are not calibrated to
-  sign-off's extraction. Global route read -23.2 ps and the routed database
-  -92.9 ps before the ECOs, which make up the difference. The tree stage's
+  sign-off's extraction. Global route read -22.9 ps and the routed database
+  -61.8 ps before the ECOs, which make up the difference (-23.2 ps and
+  -92.9 ps in the twelfth pass). The tree stage's
   estimate is unbiased on average but off by -15 to +8 ps per branch (long
   upper-tree hops); the global-route estimate's clock is late because the
   layer values exceed the clock wires' capacitance on M4 to M6 by 13 to
   27%. No calibration was adopted.
-- The clk_core tree reaches 360.1 ps at its stage and meets the 350 ps cap
-  only after the threshold ECO (344.0 ps routed).
+- The clk_core tree reaches 350.8 ps at its stage before padding and meets
+  the 350 ps cap only after the ECOs (341.7 ps routed).
 - Path classes: the lanes' load value is registered a cycle ahead
   (b6a2c4f). The history_preload broadcast, which the design repairs
   before routing into a serial chain of five repair buffers (198 ps of its
@@ -131,11 +138,22 @@ records it names):
   time (runs/tenth_pass.rst). A tree with the SRAM feeds on a branch of
   their own clocked the SRAM 36 to 104 ps ahead of its input registers at
   the tree stage, and was not taken past that stage (runs/eleventh_pass.rst).
-- The slew check passes by 0.5 ps: _846_/A1 (fb_addr[3]) at 319.5 ps at SS
+- The slew check passes by 0.6 ps: u_window/_10727_/A1 at 319.4 ps at SS
   against 320 ps. The net ECO's slew step keeps no margin.
+- The coef ports' -75 ps minimum output delay in constraints/func.sdc
+  approximates the actuators' requirement, and this tree left 21 ports
+  short of it at FF; the coefficient port ECO closes them on the extracted
+  wires (+3.6 ps). Its routing and extraction block repeats the net ECO's;
+  sharing it would rerun the route and ECO stages, so it waits for the next
+  full run.
+- The interface's bounds on the flush (cap_ready within 22 clk_sample
+  cycles, the CAPTURE hold within 32 and 40 clk_core cycles) rest on the
+  specification's derivation; the bench measures at most 17 clk_sample
+  cycles and a 14-cycle CAPTURE delay, and does not sweep a sample reset
+  inside a core reset against the 40-cycle bound.
 - A thirteenth pass, a development run and not signed
   (runs/thirteenth_pass.rst; its flow kept as runs/thirteenth_pass.patch,
-  to be applied on release 1.1), gives every signal net of more than 64
+  applies on release 1.1), gives every signal net of more than 64
   loads a fanout tree by place ahead of repair_design, trims the tree at
   its own stage, and gives the net ECO's slew step a 3% margin. Routed from
   the twelfth pass's stages 1 to 7, the history_preload path went from
@@ -170,12 +188,12 @@ records it names):
   eleventh's by DEF; so the implementation keeps guard bands of +10 ps of setup at SS and +3
   ps of hold at FF (doc/plan.rst). Detailed routing peaks at about 41 GB,
   so one route runs at a time on this machine.
-- Hold of the coefficient writes at FF has 9.2 ps over the actuators'
+- Hold of the coefficient writes at FF has 3.6 ps over the actuators'
   requirement, which rests on an assumed actuator flop and on the
   actuators' latency at FF scaled from this block's tree.
 - The net ECO's first pass loses its estimate when skew buffers' leaf nets
-  are routed again, so it needs further passes (two, 1 h 53 min, in the
-  twelfth pass).
+  are routed again, so it needs further passes (two, 57 min on this
+  machine, in the fourteenth pass).
 
 The design is larger than planned (about 100,000 cells against about
 50,000); doc/plan.rst gives the reasons. The fit check does not reject a
@@ -185,14 +203,15 @@ across a hierarchy does not apply. The kit's fakeram_256x64 has a typical
 view only, and every corner's timing uses it. Its delay arcs (the
 clock-to-output) take a 10% derate, and its 50 ps setup and hold times are
 those of the typical view at every corner. The setup and hold figures at SS
-and FF and the Liberty views at those corners are therefore estimates, and
-the worst hold path at FF ends on an SRAM input (u_mem_bas5, wd_in[26]).
+and FF and the Liberty views at those corners are therefore estimates. In
+the fourteenth pass the worst hold path at every corner ends at a scan
+input (u_window/g_order[0].tap2[29]/SI), not at an SRAM input.
 Earlier passes and their misses are in runs/runs.rst and the records beside
 it.
 
-`make ci` (.ci/run) passed from a fresh clone of commit 93655f9 with an
-empty HOME in about 27 minutes on this machine, beside the twelfth pass's
-clean run, and earlier from clones of f4747a8 and 9f05dcb.
+`make ci` (.ci/run) passed from a fresh clone of commit c0e242a with an
+empty HOME in about 10 minutes on this machine, and earlier from clones of
+93655f9, f4747a8 and 9f05dcb.
 
 ## Use
 
@@ -200,9 +219,10 @@ clean run, and earlier from clones of f4747a8 and 9f05dcb.
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
-| `make final` | clock tree, routing, the threshold ECO, the net ECO, and the final database, netlist, SPEF and GDS (FINAL_SOURCE=build/flow/13_vt_eco.odb takes the threshold ECO's database instead, build/flow/12_route.odb the route stage's) |
+| `make final` | clock tree, routing, the threshold ECO, the net ECO, the coefficient port ECO, and the final database, netlist, SPEF and GDS (FINAL_SOURCE=build/flow/14_net_eco.odb takes the net ECO's database instead, build/flow/13_vt_eco.odb the threshold ECO's, build/flow/12_route.odb the route stage's) |
 | `make vt_eco` | the threshold ECO alone on the routed database (flow/scripts/vt_eco.tcl, flow/scripts/vt_steps.tcl, extraction in flow/scripts/extract.tcl) |
 | `make net_eco` | the net ECO alone on the threshold ECO's database (flow/scripts/net_eco.tcl, flow/scripts/net_steps.tcl): slew buffers, useful-skew clock buffers and setup sizing in fill sites, routing of the changed nets only, extraction, capacitance buffers, further passes while setup is below 10 ps, hold below 6 ps or a pin over its slew or capacitance limit, then a clock trim and a hold step |
+| `make coef_eco` | the coefficient port ECO alone on the net ECO's database (flow/scripts/coef_eco.tcl): scripts/check_coef_hold's requirement at FF on the extracted wires, a hold buffer in front of each coef port short of it by less than 3 ps, routing of the changed nets only, extraction |
 | `make picture-clock`, `make picture-final` | the clock tree picture (runs/clock_tree.png) and the routed layout picture (runs/layout.png) |
 | `make views` | the hand-off folder build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes and the kit set-up script (doc/integration.rst) |
 | `make readback` | reads the hand-off folder back as the chip top would (not in CI; runs/handoff_views.rst) |
@@ -215,13 +235,16 @@ The commands above were tried in a fresh clone of commit f4747a8 with an
 empty build folder: `python3 model/gen_vectors.py` rewrote tests/cases
 unchanged and `make detail_place FLOW_THREADS=4` ran in 12 min 22 s and
 returned 0. `make signoff`, which runs `make final`, `make vt_eco`,
-`make net_eco` and `make views`, is the twelfth pass's clean run of
-commit 93655f9 (and before it the ninth pass's of 9f05dcb); `make views
-readback` ran on the ninth pass's final folder with the scripts of that
-time (runs/handoff_views.rst) and was not run on the twelfth pass's; `make ci` is the CI line
+`make net_eco`, `make coef_eco` and `make views`, ran in the fourteenth
+pass as `make views` in a fresh clone and, after the coefficient port ECO
+was added, as `make coef_eco` and `make signoff` on that build folder in
+the project tree (runs/fourteenth_pass.rst); the twelfth pass's clean run
+of 93655f9 ran it as one invocation. `make views readback` ran on the
+ninth pass's final folder with the scripts of that time
+(runs/handoff_views.rst) and was not run since; `make ci` is the CI line
 above. `make picture-clock` and `make picture-final` were only checked
 with `make -n`; runs/layout.png was drawn by picture-final's KLayout script,
-run by hand, on the twelfth pass's GDS. The stage hashes hold paths
+run by hand, on the fourteenth pass's GDS. The stage hashes hold paths
 relative to the checkout, so a build folder serves a clone at another
 path: a clone of later flow work at another path, given copies of the
 twelfth pass's stage files and hashes, started at the first stage whose
