@@ -130,6 +130,12 @@ ends at u_window/g_order[0].tap2[29]/SI, a scan input, and the worst setup
 path is in the lane multiplier class (g_lane[3].u_lane/sum_3[15] to
 partial_low_3[25]).
 
+Then ``signoff run signoff/dpd_adapter.toml -D build=build/flow -j 10
+--release`` on the same build folder in the project tree ended in "SIGNOFF
+PASS dpd_adapter: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults", lock and record (20 of 20 figures) among the passed, in
+about 21 minutes.
+
 =====================
 Not done, and limits
 =====================

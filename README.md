@@ -12,7 +12,9 @@ used as nine 256 x 128 pairs because the current memory release withdraws the
 
 ![routed layout](runs/layout.png)
 
-The layout on main is the **fourteenth pass** (runs/fourteenth_pass.rst),
+**Release 1.2** is the commit that lands the fourteenth pass's release run
+(its message names it). The layout on main is the **fourteenth pass**
+(runs/fourteenth_pass.rst),
 of the RTL with the core-reset flush and saturation repairs. `make views
 FLOW_THREADS=10` ran as one invocation in a fresh clone of commit c49d633
 with an empty build folder; `make signoff FLOW_THREADS=10
@@ -23,10 +25,12 @@ passed, lock among them) with every own check passing: setup +13.3 ps at SS
 and hold +6.1 ps at FF (both estimates, from the SRAM's typical-only view),
 check_clock 341.7 ps, check_coef_hold +3.6 ps at FF, check_vt 7.41%, 32
 scan chains of 9,751 flops, IR 2.83%, 107.2 mW. runs/signoff.csv and
-runs/layout.png come from that run.
+runs/layout.png come from that run. A `signoff run --release` on the same
+build folder in the project tree then ended in SIGNOFF PASS (29 passed,
+lock and record among them, nothing open).
 
 Release 1.1 is the commit that lands the twelfth pass's record run (its
-message names it), on the RTL before the two repairs, with the flow of
+message names it), on the RTL before the last two repairs, with the flow of
 commit 93655f9 (runs/twelfth_pass.rst).
 
 Release 1.0 is commit e721c35, from the ninth pass (a fresh clone of commit
