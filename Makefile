@@ -33,7 +33,7 @@ export FLOW_SDC     = $(CURDIR)/constraints/func.sdc
 export FLOW_REPORTS = $(CURDIR)/$(REPORTS)
 
 .PHONY: all kit synth floorplan taps scan pdn place scan_stitch resize detail_place \
-        signoff ci ci-model ci-signoff ci-flow ci-early ci-floorplan check-shapes power-sources picture clean FORCE
+        signoff ci ci-model ci-signoff check-lanes ci-flow ci-early ci-floorplan check-shapes power-sources picture clean FORCE
 all: detail_place
 
 # =============================================================
@@ -133,13 +133,21 @@ picture: $(BUILD)/9_detail_place.odb
 # =============================================================
 # Continuous integration
 # =============================================================
-ci: ci-model ci-signoff ci-flow ci-early ci-floorplan
+ci: ci-model ci-signoff check-lanes ci-flow ci-early ci-floorplan
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(FLOW_THREADS)
+
+# The bench's runs at 5 and 6 lanes, which the design's default of 4 never
+# builds, then the check's bad input, a six-lane fault that it must catch
+# (exit 1: a bench run failed; exit 2 would be a check that could not run).
+check-lanes:
+	scripts/check_lanes --jobs $(FLOW_THREADS) --work $(CHECKS)/lanes
+	rc=0; scripts/check_lanes --lanes 6 --mutation tests/cases/lanes_commit_inverted.txt \
+	    --jobs $(FLOW_THREADS) --work $(CHECKS)/lanes_case || rc=$$?; test $$rc -eq 1
 
 ci-flow: $(BUILD)/7_scan_stitch.odb check-shapes
 

@@ -31,7 +31,7 @@
       "+test=workload +case=workload",
       "+test=vectors +case=gain_phase",
       "+test=vectors +case=overflow",
-      "+test=vectors +case=low_level,misalign,fit_clamp",
+      "+test=vectors +case=low_level,misalign,fit_clamp,disabled_taps",
       "+test=rejects +case=orders",
       "+test=stalls +case=scale",
       "+test=config +case=gain_phase",

@@ -3,6 +3,7 @@
 # gen_vectors.py  writes the test vectors in tests/cases
 # ---------------------------------------------------------------
 
+import argparse
 import os
 import sys
 
@@ -15,9 +16,12 @@ from dpd_model import (Adapter, Flags, HISTORY, adapt_cycles, capture, normalize
 from pa_model import (PA_MILD, PA_MODERATE, Chain, PowerAmplifier, coefficients_from_words,
                       nmse_db, transmit_signal)
 
+# The planned lane count; --lanes writes a case set for another accepted count
+# into tests/cases/lanesN, with the same words and that count's cycles.
 LANES = 4
 SIGNAL_LENGTH = 4096
-CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_DIRECTORY = CASE_ROOT
 
 
 # ---------------------------------------------------------------
@@ -62,6 +66,8 @@ class Session:
             "// after the previous status word has been accepted.",
             "// adaptation  chain     N    D  P  M   K   S      mu       s  cycles  flags",
         ]
+        if LANES != 4:
+            lines.insert(3, f"// Written with --lanes {LANES}: the cycle counts are for {LANES} lanes.")
         for number, record in enumerate(self.records):
             result = record["result"]
             work = record["working"]
@@ -115,8 +121,8 @@ def case_workload():
     for number in range(4):
         commands = ([set_block(256, 3)] if number == 0 else []) + [capture(5)]
         result = session.adapt(commands, chain.capture(256, 3, 300 + 900 * number), chain)
-        assert result.flags.valid and result.cycles == 35817, result.flags.names()
-    assert adapt_cycles(256, 4, 13, LANES) == 35817
+        assert result.flags.valid and result.cycles == adapt_cycles(256, 4, 13, LANES), result.flags.names()
+    assert adapt_cycles(256, 4, 13, 4) == 35817 and adapt_cycles(256, 4, 13, LANES) <= 36000
     return session
 
 
@@ -335,11 +341,42 @@ def case_defaults():
     return session
 
 
+def case_disabled_taps():
+    """A disabled term's diagonal is zero: summed, the large history would raise sG."""
+    session = Session("disabled_taps", "P 4, M 1, K 1: the three history pairs at full scale ahead of a -40 dBFS block, N 64, D 0, chain 8. Taps 1 to 3 are disabled and their G(i,i) zero; summed, they would raise sG.")
+    signal = transmit_signal(SIGNAL_LENGTH, -40.0, seed=111)
+    chain = Chain(8, signal, PowerAmplifier(PA_MILD), noise_dbfs=-85.0, seed=112)
+    samples = chain.capture(64, 0, 400)
+    samples[:HISTORY] = [pair_word(value, value) for value in [(32767, -32767), (-32767, 32767), (32767, 32767)]]
+    commands = [set_model(4, 1, 1, 13), set_block(64, 0), capture(8)]
+    result = session.adapt(commands, samples)
+    assert result.flags.valid, result.flags.names()
+
+    # the same block with every tap enabled
+    every = Adapter(LANES)
+    for word in [set_model(4, 4, 1, 13), set_block(64, 0), capture(8)]:
+        every.command(word)
+    for word in samples:
+        every.receive(word)
+    summed = every.adapt_result()
+    print(f"disabled_taps: sG {result.detail['sG']} with M 1, {summed.detail['sG']} with M 4")
+    assert summed.detail["sG"] > result.detail["sG"]
+    return session
+
+
 CASES = [case_workload, case_gain_phase, case_overflow, case_low_level, case_misalign,
-         case_orders, case_scale, case_fit_clamp, case_defaults]
+         case_orders, case_scale, case_fit_clamp, case_defaults, case_disabled_taps]
 
 
 def main():
+    global LANES, CASE_DIRECTORY
+    parser = argparse.ArgumentParser(description="writes the test vectors in tests/cases")
+    parser.add_argument("--lanes", type=int, default=4, choices=(4, 5, 6),
+                        help="lane count of the cycle counts; other than 4 writes tests/cases/lanesN")
+    args = parser.parse_args()
+    LANES = args.lanes
+    if LANES != 4:
+        CASE_DIRECTORY = os.path.join(CASE_ROOT, f"lanes{LANES}")
     for case in CASES:
         session = case()
         session.write()

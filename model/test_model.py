@@ -14,7 +14,8 @@ import dpd_model as model
 from pa_model import basis_array
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-CASE_NAMES = ("workload", "gain_phase", "overflow", "low_level", "misalign", "orders", "scale")
+CASE_NAMES = ("workload", "gain_phase", "overflow", "low_level", "misalign", "orders", "scale", "fit_clamp",
+              "defaults", "disabled_taps")
 
 
 # ---------------------------------------------------------------
@@ -260,7 +261,7 @@ def test_accepted_limits():
 # Test vector files
 # ---------------------------------------------------------------
 
-def read_case(path):
+def read_case(path, lanes=4):
     with open(path) as handle:
         lines = [line.strip() for line in handle if line.strip()]
     assert all(not line.startswith("//") for line in lines[next(k for k, l in enumerate(lines) if not l.startswith("//")):])
@@ -272,7 +273,7 @@ def read_case(path):
         commands = header >> 48 & 0xFFFF
         samples = header >> 32 & 0xFFFF
         outputs = header >> 16 & 0xFFFF
-        assert header & 0xFFFF == 4
+        assert header & 0xFFFF == lanes
         cycles = words[position + 1]
         position += 2
         adaptations.append(dict(
@@ -285,8 +286,8 @@ def read_case(path):
     return adaptations
 
 
-def replay(adaptations):
-    adapter = model.Adapter()
+def replay(adaptations, lanes=4):
+    adapter = model.Adapter(lanes)
     for adaptation in adaptations:
         for word in adaptation["commands"]:
             adapter.command(word)
@@ -299,6 +300,18 @@ def replay(adaptations):
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_file_replays(name):
     replay(read_case(os.path.join(CASES, f"{name}.hex")))
+
+
+# The case sets for five and six lanes hold the same words as the planned
+# set, with each adaptation's count for their lane count.
+@pytest.mark.parametrize("lanes", (5, 6))
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_lane_case_file_replays(name, lanes):
+    planned = read_case(os.path.join(CASES, f"{name}.hex"))
+    other = read_case(os.path.join(CASES, f"lanes{lanes}", f"{name}.hex"), lanes)
+    replay(other, lanes)
+    assert [{**a, "cycles": 0} for a in other] == [{**a, "cycles": 0} for a in planned]
+    assert any(a["cycles"] != b["cycles"] for a, b in zip(other, planned))
 
 
 def test_replay_fails_on_changed_expectation():

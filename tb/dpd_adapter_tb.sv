@@ -10,13 +10,19 @@ module dpd_adapter_tb;
   // Constants
   // ---------------------------------------------------------------
 
-  localparam int          LANES          = 4;
   localparam int          HISTORY        = 3;
   localparam int          VECTOR_WORDS   = 1 << 16;
   localparam int          MAX_ADAPT      = 64;
   localparam logic [63:0] UNUSED_WORD    = 64'hdead_0bad_f00d_c0de;
   localparam real         SAMPLE_PERIOD  = 2.034505;
   localparam real         EDGE_MARGIN    = 0.025;
+
+  // Lane count of the design under test: 4, the design's default, unless
+  // +lanes=N names another accepted count (5 or 6). The bench overrides no
+  // parameter; scripts/check_lanes builds it on a copy of the RTL whose
+  // default is N, and the cases then come from tests/cases/lanesN, which
+  // model/gen_vectors.py --lanes N writes with that count's cycles.
+  int                     lanes          = 4;
 
   // A port may still complete a transfer at the first three own edges after
   // its reset asserts, and must be closed from the fourth edge until the
@@ -278,11 +284,11 @@ module dpd_adapter_tb;
     case (phase)
       0:       return 16;
       1:       return length + 16;
-      2:       return longint'((152 + LANES - 1) / LANES) * (length + 4) + 8;
+      2:       return longint'((152 + lanes - 1) / lanes) * (length + 4) + 8;
       3:       return sweeps * 16 * 17 + 16;
       4:       return 48;
       5:       return longint'(length) * iterations * 17 + 16;
-      6:       return longint'((16 + LANES - 1) / LANES) * (length + 4) + 8;
+      6:       return longint'((16 + lanes - 1) / lanes) * (length + 4) + 8;
       7:       return sweeps * 16 * 17 + 16;
       default: return 17;
     endcase
@@ -328,7 +334,8 @@ module dpd_adapter_tb;
     logic [31:0] word;
     logic [3:0]  chain;
 
-    path = $sformatf("tests/cases/%s.hex", case_name);
+    path = lanes == 4 ? $sformatf("tests/cases/%s.hex", case_name)
+                      : $sformatf("tests/cases/lanes%0d/%s.hex", lanes, case_name);
     handle = $fopen(path, "r");
     if (handle == 0)
       fail($sformatf("vector file %s not found", path));
@@ -353,7 +360,7 @@ module dpd_adapter_tb;
 
     for (int adaptation = 0; adaptation < adapt_total; adaptation++) begin
       header = vectors[position];
-      if (header[15:0] != 16'(LANES))
+      if (header[15:0] != 16'(lanes))
         fail($sformatf("vectors: adaptation %0d counted for %0d lanes", adaptation, header[15:0]));
       command_count[adaptation]  = int'(header[63:48]);
       sample_count[adaptation]   = int'(header[47:32]);
@@ -2048,6 +2055,8 @@ module dpd_adapter_tb;
       test_name = "vectors";
     if (!$value$plusargs("case=%s", case_list))
       fail("no +case given");
+    if ($value$plusargs("lanes=%d", lanes) && (lanes < 4 || lanes > 6))
+      fail($sformatf("+lanes=%0d is not an accepted lane count", lanes));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ 32'(seed);
     split_cases(case_list);
