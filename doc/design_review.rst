@@ -15,6 +15,9 @@ DR-20 was found by the testbench on the RTL, and DR-21 by the four-state check
 on the synthesized netlist. DR-22 and DR-23 were seen at the ports of the RTL
 after sign-off, and DR-24 to DR-27 come from a review of the mended flush
 handshake, given only the requirements, the specification and the interface.
+DR-28 is a one-line fault of the six-lane RTL that passed every test of the
+continuous integration, and DR-29 a hand mutant of the lane add enable that
+scripts/check_lanes, written for DR-28, did not catch.
 
 
 ========
@@ -264,6 +267,32 @@ The findings are listed below.
      - low
      - The bound is 22 clk_sample cycles, derived in the specification.
      - the derivation; test=core_reset_stream,case=defaults measures it
+   * - DR-28
+     - The testbench ran the design only at its default of four lanes, and it
+       overrides no parameter, so the code that only five or six lanes build
+       was never simulated: the operand window's staged selects, the
+       sequencer's early chain load and commit, and the update unit's held
+       sixth result. With the staged selects' load enable inverted
+       (rtl/dpd_window.v, ``if (!(select_commit))``), a six-lane adapter sends
+       wrong coefficients, and every test passed.
+     - medium
+     - No change to the RTL. scripts/check_lanes runs the testbench's twelve
+       runs at five and at six lanes, each on a copy of the RTL whose top
+       default is that count, with the cases of tests/cases/lanes5 and
+       tests/cases/lanes6 (model/gen_vectors.py --lanes N). It runs in the
+       continuous integration (make check-lanes) and must fail on the fault
+       above (tests/cases/lanes_commit_inverted.txt).
+     - scripts/check_lanes, at 5 and 6 lanes
+   * - DR-29
+     - With the lanes' add enable held at one, at four or at six lanes, the
+       lanes also sum the products of disabled terms. No case had a disabled
+       term whose G(i,i) would change sG, so every run passed, though the
+       specification zeroes such rows and columns.
+     - low
+     - No change to the RTL. Case disabled_taps (P 4, M 1) puts the three
+       history pairs at full scale ahead of a -40 dBFS block: summed, the
+       disabled taps' diagonals would raise sG from 5 to 16.
+     - test=vectors,case=low_level,misalign,fit_clamp,disabled_taps
 
 
 ============
@@ -283,6 +312,19 @@ The following limits remain.
   after a sample reset inside a core reset whose block was stored or
   abandoned as the 32-cycle rule after a sample reset allows
   (sample_reset_core).
+* Signoff's coverage and mutation checks read the RTL at its default of four
+  lanes, so they neither count nor draw from the code that only five or six
+  lanes build; scripts/check_lanes runs the testbench on it. Of twelve one-line
+  hand mutants of that code at six lanes, nine fail scripts/check_lanes (one
+  of them only since case disabled_taps, DR-29) and three pass it. Each of
+  the three was found, by reading the RTL and not by a proof, to leave every
+  output unchanged. A commit of the staged selects outside the read groups
+  (``select_commit`` without ``stream_reads``), and a load of the held sixth
+  result outside a stream (``gram_hold`` without ``stream_run``), copy a
+  value that is already there or that is loaded again before it is read. A
+  load of the held sixth result in every cycle but slot 10 keeps the value
+  of slot 9, which equals that of slot 10 because the lanes' sums stand
+  still from slot 6 until the next group's first product.
 * The four-cycle acknowledgement tail after a sample reset is reached only by
   the swept double reset of test=core_sweep,case=orders. Its margins rest on
   the analysis in the specification, section on resets and crossings.

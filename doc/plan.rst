@@ -238,8 +238,8 @@ Terms and enables
 =================
 
 ``phi_i(n) = psi_p(r(n - m))`` with ``i = 4 * order_index + m``. Term i is
-enabled when order_index < P and m < M. A disabled term is zero in the operand
-window, so its row and column of G are zero.
+enabled when order_index < P and m < M. The lanes add no product of a disabled
+term, so its row and column of G are zero and add nothing to OR_diag below.
 
 Gram pass and product shift
 ===========================
@@ -432,6 +432,12 @@ LANES  cycles
 The testbench prints the measured count as ``FIGURE adapt_cycles`` and the
 model's count for the same adaptation as ``FIGURE model_cycles``. They must be
 equal, and the count at the planned values may not exceed 36,000.
+
+The testbench runs the design at its default of four lanes. scripts/check_lanes
+runs each of its runs at five and at six lanes, on a copy of the RTL whose top
+default is that count, with the cases of tests/cases/lanes5 and
+tests/cases/lanes6, which model/gen_vectors.py --lanes N writes with the same
+words and that count's cycles.
 
 
 =====

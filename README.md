@@ -192,6 +192,12 @@ records it names):
   eleventh's by DEF; so the implementation keeps guard bands of +10 ps of setup at SS and +3
   ps of hold at FF (doc/plan.rst). Detailed routing peaks at about 41 GB,
   so one route runs at a time on this machine.
+- Signoff's coverage and mutation checks read the RTL at its default of
+  four lanes and leave out the code that only five or six lanes build;
+  scripts/check_lanes (in `make ci`) runs the bench there. Of twelve
+  one-line hand mutants of that code, three pass it; the design review
+  (Known limits) gives why each leaves the outputs unchanged, found by
+  reading the RTL, not by a proof.
 - Hold of the coefficient writes at FF has 3.6 ps over the actuators'
   requirement, which rests on an assumed actuator flop and on the
   actuators' latency at FF scaled from this block's tree.
@@ -213,15 +219,19 @@ input (u_window/g_order[0].tap2[29]/SI), not at an SRAM input.
 Earlier passes and their misses are in runs/runs.rst and the records beside
 it.
 
-`make ci` (.ci/run) passed from a fresh clone of commit c0e242a with an
-empty HOME in about 10 minutes on this machine, and earlier from clones of
-93655f9, f4747a8 and 9f05dcb.
+`make ci` (.ci/run) passed from a fresh clone of commit 84cdce6 with an
+empty HOME in 16 minutes on this machine (check-lanes among it: 12 runs
+passing at each of 5 and 6 lanes, 9 of 12 failing on the bad input), and
+earlier from clones of c0e242a, 93655f9, f4747a8 and 9f05dcb. The gate-level
+runs (gatesim) were not repeated with case disabled_taps, since they need a
+layout build; the fourteenth pass ran them with the cases before it.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: the model's tests, signoff's lock, design, bench, coverage and mutants checks, `make check-lanes`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make check-lanes` | scripts/check_lanes: the bench's twelve runs at 5 and at 6 lanes, each on a copy of the RTL whose top default is that count (signoff's bench runs the default of 4 and overrides no parameter), then the check on its bad input, tests/cases/lanes_commit_inverted.txt, a six-lane fault that it must catch |
 | `make detail_place` | synthesis and the project's stages to a placed database under build/flow |
 | `make final` | clock tree, routing, the threshold ECO, the net ECO, the coefficient port ECO, and the final database, netlist, SPEF and GDS (FINAL_SOURCE=build/flow/14_net_eco.odb takes the net ECO's database instead, build/flow/13_vt_eco.odb the threshold ECO's, build/flow/12_route.odb the route stage's) |
 | `make vt_eco` | the threshold ECO alone on the routed database (flow/scripts/vt_eco.tcl, flow/scripts/vt_steps.tcl, extraction in flow/scripts/extract.tcl) |
@@ -231,7 +241,7 @@ empty HOME in about 10 minutes on this machine, and earlier from clones of
 | `make views` | the hand-off folder build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes and the kit set-up script (doc/integration.rst) |
 | `make readback` | reads the hand-off folder back as the chip top would (not in CI; runs/handoff_views.rst) |
 | `make signoff` | every stage from a clean checkout and the views, then the whole `signoff` run and the project's own checks (check_clock, check_coef_hold, check_scan, check_four_state, check_vt, each first shown to fail on its bad input), stopping at the first failure (SIGNOFF_FLAGS=--record writes runs/signoff.csv) |
-| `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases |
+| `python3 model/gen_vectors.py` | regenerates the test vectors in tests/cases (`--lanes 5` or `--lanes 6`: the same cases with that lane count's cycles, in tests/cases/lanes5 or lanes6) |
 
 build/ may be a link to a folder under /var/cache; nothing in it is committed.
 
